@@ -14,6 +14,7 @@ export PLATFORM        = asap7
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/scrubbird.v
 export SDC_FILE            ?= $(PROJECT_DIR)/constraints/scrubbird_func.sdc
 export SDC_TEST_PINS_FREE   = 1
+export FLOW_CONSTRAINTS     = $(SDC_FILE)
 
 # Libraries: the threshold voltages of synthesis, whose first gives the flops, slow and fast corners
 export ASAP7_USE_VT ?= LVT RVT
@@ -55,3 +56,21 @@ export SCAN_CHAINS_CORE = 16
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY         ?= 0.60
+
+# Clock tree
+# The SRAM clock pins come off the clock net before the tree and go onto the register tree
+# after it. Timing repair then runs in the post-tree hook, on the constraints sourced again,
+# so that port budgets count from the tree's mean arrival.
+export PRE_CTS_TCL            = $(HOOKS)/cts_pre.tcl
+export POST_CTS_TCL           = $(HOOKS)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Timing repair, at the slow and the fast corner
+export HOLD_SLACK_MARGIN = 15
+
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(HOOKS)/final_pre.tcl
+
+# Global route
+export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/grt_post.tcl

@@ -1,4 +1,4 @@
-# Layout flow: OpenROAD-flow-scripts on ASAP7, from the synthesized netlist to detailed placement
+# Layout flow: OpenROAD-flow-scripts on ASAP7, from the synthesized netlist to the routed layout and GDS
 # OPENROAD_EXE, SYNTH_NETLIST_FILES and SYNTH_FLAVOURS come from tools/tools.mk.
 
 FLOW_CONFIG  := $(ROOT)/flow/config.mk
@@ -10,16 +10,27 @@ FLOW_CORES   ?= 8
 FLOW_PLACED  := $(FLOW_WORK)/scrubbird_placed.def
 FLOW_PICTURE := $(FLOW_WORK)/scrubbird_placed.png
 
+# The platform bars every cell of the smallest drives (*xp*) for pin access. The hold buffers
+# (HB*xp67) are freed, since one of them gives the delay of two or three BUFx2 for hold repair.
+FLOW_SMALL_CELLS := A*xp*_ASAP7* HA*xp*_ASAP7* INV*xp*_ASAP7* MAJ*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* \
+  X*xp*_ASAP7*
+
 # The platform's list, with DFFHQx4 added because it has no scan twin. Scan flops stay free for
 # sizing, but only in the flavour that synthesis gave the flops (the first). The list is given
 # on the command line because the platform overwrites DONT_USE_CELLS.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* \
+FLOW_DONT_USE := *x1p*_ASAP7* $(FLOW_SMALL_CELLS) ICG* DFFHQx4* \
   $(foreach flavour,$(wordlist 2,$(words $(SYNTH_FLAVOURS)),$(SYNTH_FLAVOURS)),SDF*_ASAP7_75t_$(patsubst %VT,%,$(flavour)))
+
+# Filler cells only, in both flavours. The decap cells carry M1 shapes that can break spacing
+# to wires routed before them. Given on the command line, since the platform adds the decaps
+# of every other flavour to any list.
+FLOW_FILL_CELLS := $(foreach flavour,$(SYNTH_FLAVOURS),FILLERxp5_ASAP7_75t_$(patsubst %VT,%,$(flavour)) \
+  FILLER_ASAP7_75t_$(patsubst %VT,%,$(flavour)))
 
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
   WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) SDC_FILE=$(FLOW_SDC) \
   SYNTH_NETLIST_FILES=$(SYNTH_NETLIST_FILES) ASAP7_USE_VT="$(SYNTH_FLAVOURS)" \
-  DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" FILL_CELLS="$(FLOW_FILL_CELLS)" $(LAYOUT_TOOL_SETTINGS) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 # the flow's LEFs, for the scripts that read DEF
@@ -39,8 +50,8 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*
 	cp $< $@
 
-.PHONY: flow-inputs flow-floorplan flow-place flow-stage flow-run flow-defs flow-picture flow-check \
-  flow-check-bad flow-early
+.PHONY: flow-inputs flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-stage flow-run \
+  flow-skew flow-defs flow-clean flow-pictures flow-picture flow-check flow-check-bad flow-early
 
 flow-inputs: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 
@@ -53,6 +64,29 @@ flow-place: flow-inputs
 	$(MAKE) --no-print-directory flow-defs
 	cp $(FLOW_RESULTS)/3_5_place_dp.def $(FLOW_PLACED)
 
+flow-cts: flow-inputs
+	$(FLOW_MAKE) cts
+	$(MAKE) --no-print-directory flow-defs
+
+flow-grt: flow-inputs
+	$(FLOW_MAKE) grt
+	$(MAKE) --no-print-directory flow-defs
+
+flow-route: flow-inputs
+	$(FLOW_MAKE) route
+	$(MAKE) --no-print-directory flow-defs
+
+# Final layout, netlist and GDS for sign-off, the GDS with its pins drawn as metal
+FLOW_FINAL := $(FLOW_WORK)/final
+flow-final: flow-inputs
+	$(FLOW_MAKE) finish
+	mkdir -p $(FLOW_FINAL)
+	cp $(FLOW_RESULTS)/6_final.def $(FLOW_FINAL)/scrubbird.def
+	cp $(FLOW_RESULTS)/6_final.v $(FLOW_FINAL)/scrubbird.v
+	klayout -b -rd input=$(FLOW_RESULTS)/6_final.gds -rd output=$(FLOW_FINAL)/scrubbird.gds \
+	  -r $(ROOT)/scripts/gds_pins.py > $(FLOW_WORK)/gds_pins.log 2>&1 || { tail -5 $(FLOW_WORK)/gds_pins.log; exit 1; }
+	cat $(FLOW_WORK)/gds_pins.log
+
 # Restart from one step, for example FLOW_STEP=3_3_place_gp after a change of the stitching.
 # The steps after it are rebuilt by flow-place. Neither this nor flow-run takes a new netlist,
 # which would remove the results that they work on.
@@ -63,14 +97,42 @@ flow-stage:
 flow-run:
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath $(FLOW_SCRIPT))
 
+# Clock latency and skew at the port registers of a saved stage
+SKEW_STAGE ?= 4_cts
+SKEW_PARASITICS ?= placement
+SKEW_WINDOW ?= 30
+flow-skew:
+	SKEW_STAGE=$(SKEW_STAGE) SKEW_PARASITICS=$(SKEW_PARASITICS) SKEW_WINDOW=$(SKEW_WINDOW) \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(ROOT)/scripts/clock_skew.tcl RUN_LOG_NAME_STEM=skew_$(SKEW_STAGE) \
+	  > $(FLOW_WORK)/skew_$(SKEW_STAGE).log 2>&1; status=$$?; \
+	  sed -n '/^Latency is/,$$p' $(FLOW_WORK)/skew_$(SKEW_STAGE).log; exit $$status
+
 # A DEF beside each saved database
+FLOW_STAGE_DBS = 2_floorplan.odb 3_3_place_gp.odb 3_5_place_dp.odb 4_cts.odb 5_1_grt.odb 5_2_route.odb \
+  5_route.odb
 flow-defs:
-	for odb in $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/3_5_place_dp.odb; do \
+	for odb in $(addprefix $(FLOW_RESULTS)/,$(FLOW_STAGE_DBS)); do \
 	  test -f $$odb || continue; \
 	  test $${odb%.odb}.def -nt $$odb && continue; \
 	  ODB_FILE=$$odb DEF_FILE=$${odb%.odb}.def $(OPENROAD_EXE) -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl \
 	    > $${odb%.odb}.def.log 2>&1 || { tail -5 $${odb%.odb}.def.log; exit 1; }; \
 	done
+	if test -f $(FLOW_RESULTS)/3_5_place_dp.def; then cp -u $(FLOW_RESULTS)/3_5_place_dp.def $(FLOW_PLACED); fi
+
+# Every stage is built again from the netlist on the next flow target.
+flow-clean:
+	rm -f $(FLOW_RESULTS)/[2-6]_* $(FLOW_PLACED)
+
+# Pictures for the documents, from the final layout and the global route's stage
+FLOW_PICTURE_ENV = env $(FLOW_SETTINGS) QT_QPA_PLATFORM=offscreen LEF_FILES="$(FLOW_LEFS)" \
+  FASTROUTE_TCL=$(FLOW_HOME)/platforms/asap7/fastroute.tcl
+
+flow-pictures:
+	$(FLOW_PICTURE_ENV) DEF=$(FLOW_FINAL)/scrubbird.def PICTURE=$(ROOT)/doc/layout.png RESOLUTION=0.4 \
+	  openroad -no_init -threads $(FLOW_CORES) -gui $(ROOT)/scripts/layout_picture.tcl > $(FLOW_WORK)/picture_layout.log 2>&1
+	$(FLOW_PICTURE_ENV) DEF=$(FLOW_RESULTS)/5_1_grt.def PICTURE=$(ROOT)/doc/congestion.png \
+	  openroad -no_init -threads $(FLOW_CORES) -gui $(ROOT)/scripts/congestion_picture.tcl > $(FLOW_WORK)/picture_congestion.log 2>&1
+	ls -l $(ROOT)/doc/layout.png $(ROOT)/doc/congestion.png
 
 flow-picture: $(FLOW_PLACED)
 	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_PLACED) PICTURE=$(FLOW_PICTURE) LEF_FILES="$(FLOW_LEFS)" \
@@ -80,7 +142,7 @@ flow-picture: $(FLOW_PLACED)
 # Floorplan and scan targets, with the settings that the flow ran with
 FLOW_SETTINGS = $(shell $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
   WORK_HOME=$(FLOW_WORK) print-DIE_AREA print-CORE_AREA print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER \
-  print-MACRO_ROWS_HALO_X print-MACRO_ROWS_HALO_Y 2>/dev/null | sed -n 's/^\([A-Z_0-9]*\): \(.*\)$$/\1="\2"/p')
+  print-MIN_CLK_ROUTING_LAYER print-MACRO_ROWS_HALO_X print-MACRO_ROWS_HALO_Y 2>/dev/null | sed -n 's/^\([A-Z_0-9]*\): \(.*\)$$/\1="\2"/p')
 FLOW_CHECK = env $(FLOW_SETTINGS) LEF_FILES="$(FLOW_LEFS)" openroad -no_init -exit $(ROOT)/scripts/check_floorplan.tcl
 
 flow-check: $(FLOW_PLACED)

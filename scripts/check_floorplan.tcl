@@ -110,11 +110,13 @@ if {[lsort [dict keys $banks]] ne {a0 a1 b0 b1}} {
   foreach child {a b} {
     set lower [[dict get $banks ${child}0] getBBox]
     set upper [[dict get $banks ${child}1] getBBox]
-    if {[$upper yMin] != [$lower yMax] || [$upper xMin] != [$lower xMin]} {
+    # The banks of a stack stand a few M4 tracks apart, at most 1 um.
+    set gap [expr {[$upper yMin] - [$lower yMax]}]
+    if {$gap < 0 || $gap > [ord::microns_to_dbu 1.0] || [$upper xMin] != [$lower xMin]} {
       fail "child $child's bank 1 does not stand on bank 0"
     }
     set middle [expr {([$core yMin] + [$core yMax]) / 2}]
-    if {abs([$upper yMin] - $middle) > [ord::microns_to_dbu 1.0]} {
+    if {abs(([$upper yMin] + [$lower yMax]) / 2 - $middle) > [ord::microns_to_dbu 1.0]} {
       fail "child $child's stack is not at the middle of its edge"
     }
   }

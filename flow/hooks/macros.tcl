@@ -8,6 +8,11 @@ set core [$block getCoreArea]
 set core_center_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
+# The lowest pin of a bank sits 48 nm above its edge, too close to the bank below for the
+# router. The banks of a stack stand ten M4 tracks apart, so that both stay on the track grid.
+set m4_pitch [[[ord::get_db_tech] findLayer M4] getPitch]
+set bank_gap [expr {10 * $m4_pitch}]
+
 set sram_pattern {u_child_([ab])[./]u_bank([01])[./]}
 set sram_count 0
 foreach inst [$block getInsts] {
@@ -22,9 +27,9 @@ foreach inst [$block getInsts] {
   set height [$master getHeight]
 
   # bank 0 below the middle, bank 1 above, on row boundaries
-  set stack_bottom [expr {$core_center_y - $height}]
+  set stack_bottom [expr {$core_center_y - $height - $bank_gap / 2}]
   set stack_bottom [expr {[$core yMin] + (($stack_bottom - [$core yMin]) / $row_height) * $row_height}]
-  set y [expr {$stack_bottom + $bank * $height}]
+  set y [expr {$stack_bottom + $bank * ($height + $bank_gap)}]
 
   if {$child eq "a"} {
     set x [$core xMin]

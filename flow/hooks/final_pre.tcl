@@ -1,0 +1,5 @@
+# Resistance of M8 and M9
+# The platform gives the two supply layers none, which stops the grid analysis of the final
+# report. These are the values of the kit's extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
