@@ -274,7 +274,7 @@ if {$::env(MIN_ROUTING_LAYER) ne "M2" || $::env(MAX_ROUTING_LAYER) ne "M7"} {
 # Via stacks leave short pads on the layers that they pass, so only wires longer than 2 um
 # count as straps.
 set signal_layers {M1 M2 M3 M4 M5 M6 M7}
-set power_layers {M1 M2 M5 M6 M8 M9}
+set power_layers {M1 M2 M5 M6 M7 M8 M9}
 set pad_length [ord::microns_to_dbu 2.0]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
