@@ -160,6 +160,8 @@ set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 puts $report [format "%-6s %-9s %6s  %s" chain clock flops "first ... last"]
 set index 0
 set all_flops {}
+set old_scan_out_nets {}
+set old_scan_out_names {}
 foreach chain $chains {
   lassign $chain clock flops
 
@@ -181,8 +183,13 @@ foreach chain $chains {
     incr position
   }
   set scan_out [$block findBTerm "scan_out\[$index\]"]
+  set old_net [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $previous
+  if {$old_net ne "NULL"} {
+    lappend old_scan_out_nets $old_net
+    lappend old_scan_out_names [$old_net getName]
+  }
 
   lappend all_flops {*}$flops
   puts $report [format "%-6d %-9s %6d  %s ... %s" $index $clock [llength $flops] \
@@ -230,6 +237,41 @@ foreach load $loads {
 }
 close $report
 
-# The ties and buffers that drove the scan outputs now drive nothing.
+# The ties and buffers that drove the scan outputs now drive nothing. They are taken out here,
+# each string from the port's end: the old net keeps the port's name, and a buffer left on it
+# would stand in the written netlist as a second driver of the port.
+set removed_ties 0
+foreach net $old_scan_out_nets {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver NULL
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq "NULL" || ![regexp {^(BUF|TIE|HB|INV)} [[$driver getMaster] getName]]} {
+      break
+    }
+    set input_net NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
+        set input_net [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed_ties
+    set net $input_net
+  }
+}
+foreach name $old_scan_out_names {
+  if {[$block findNet $name] ne "NULL"} {
+    utl::error FLW 934 "the old net $name of a scan output still has a driver"
+  }
+}
+utl::info FLW 935 "$removed_ties tie and buffer cells of the scan outputs removed"
 eliminate_dead_logic
 utl::info FLW 932 "$index scan chains stitched, [llength $all_flops] flops, $level levels of scan enable buffers"
