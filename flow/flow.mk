@@ -127,11 +127,15 @@ flow-clean:
 FLOW_PICTURE_ENV = env $(FLOW_SETTINGS) QT_QPA_PLATFORM=offscreen LEF_FILES="$(FLOW_LEFS)" \
   FASTROUTE_TCL=$(FLOW_HOME)/platforms/asap7/fastroute.tcl
 
+# Cells smaller than a pixel are not drawn, so the layout is drawn at two pixels a row and then
+# scaled down, in 128 colours, to keep the committed picture small (ImageMagick).
 flow-pictures:
-	$(FLOW_PICTURE_ENV) DEF=$(FLOW_FINAL)/scrubbird.def PICTURE=$(ROOT)/doc/layout.png RESOLUTION=0.4 \
+	$(FLOW_PICTURE_ENV) DEF=$(FLOW_FINAL)/scrubbird.def PICTURE=$(FLOW_WORK)/layout_full.png \
 	  openroad -no_init -threads $(FLOW_CORES) -gui $(ROOT)/scripts/layout_picture.tcl > $(FLOW_WORK)/picture_layout.log 2>&1
-	$(FLOW_PICTURE_ENV) DEF=$(FLOW_RESULTS)/5_1_grt.def PICTURE=$(ROOT)/doc/congestion.png \
+	convert $(FLOW_WORK)/layout_full.png -resize 960x -colors 128 PNG8:$(ROOT)/doc/layout.png
+	$(FLOW_PICTURE_ENV) DEF=$(FLOW_RESULTS)/5_1_grt.def PICTURE=$(FLOW_WORK)/congestion_full.png \
 	  openroad -no_init -threads $(FLOW_CORES) -gui $(ROOT)/scripts/congestion_picture.tcl > $(FLOW_WORK)/picture_congestion.log 2>&1
+	convert $(FLOW_WORK)/congestion_full.png -colors 128 PNG8:$(ROOT)/doc/congestion.png
 	ls -l $(ROOT)/doc/layout.png $(ROOT)/doc/congestion.png
 
 flow-picture: $(FLOW_PLACED)

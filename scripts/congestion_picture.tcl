@@ -1,4 +1,4 @@
-# Routing congestion map of a layout, drawn as doc/congestion.png by make flow-pictures
+# Routing congestion map of a layout, drawn for doc/congestion.png by make flow-pictures
 # Environment: DEF (layout after the clock tree), PICTURE (PNG to write), LEF_FILES (technology
 # LEF first), FASTROUTE_TCL (the platform's layers and adjustment), MIN_ROUTING_LAYER,
 # MAX_ROUTING_LAYER and MIN_CLK_ROUTING_LAYER. The layout is routed globally again, since a DEF

@@ -1,4 +1,4 @@
-# Picture of a layout from its DEF, drawn as doc/layout.png from the final layout by make
+# Picture of a layout from its DEF, drawn for doc/layout.png from the final layout by make
 # flow-pictures (and of the placement by make flow-picture)
 # Environment: DEF (layout), PICTURE (PNG to write), LEF_FILES (technology LEF first),
 # RESOLUTION (um per pixel, optional)
