@@ -459,6 +459,37 @@ Floorplan
 The outline is a 1.6:1 rectangle with its long edges north and south. It is fixed at RTL freeze
 from 46% utilization of the measured cell and macro area, including scan, clock tree and repair.
 
+The RTL is frozen at commit 0c59f02. Later RTL changes need a reason from a report, a review
+finding or a failing test, named in their commit. The outline was derived from the measured areas
+as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+     - Source
+   * - Cells and taps at the first detailed placement, scan flops included
+     - 14,260
+     - layout run ``place_01``
+   * - Clock tree and hold repair, allowance
+     - 800
+     - estimate
+   * - Four ``fakeram7_64x256`` (33.25 x 46.8 um each)
+     - 6,224
+     - macro LEF
+   * - Total
+     - 21,284
+     -
+   * - Core at 46% utilization
+     - 46,270
+     - total / 0.46
+
+The core is rounded up to whole sites and rows: 5,064 sites of 0.054 um by 627 rows of 0.27 um,
+that is 273.456 x 169.29 um or 46,293 um2. It sits 2.16 um inside the die on every side (eight
+rows), so that pins on M4 to M7 have room to turn before the macros and straps. The die is
+277.776 x 173.61 um, 48,225 um2, with an aspect of exactly 1.600.
+
 .. list-table::
    :header-rows: 1
 
@@ -485,7 +516,9 @@ wires run straight up and clear the reduction. The broadcast fans out from the c
 buffers at the west, east and south edges.
 
 Signals route on M1 to M7, and M8 and M9 carry power. The grid has rails on M1 and M2, straps on
-M5 and M6, and a mesh on M8 and M9, with the supply pins on M9. Static IR drop is at most 3% per
+M5 and M6, and a mesh on M7, M8 and M9, with the supply pins on M9. The M7 straps (0.544 um, the
+widest that M7 allows across its direction) lie under the M9 straps and carry the mesh down to
+M6. Static IR drop is at most 3% per
 rail, with 3 mW for each SRAM.
 
 Clock tree and scan
