@@ -7,6 +7,20 @@ BUILD := $(ROOT)/build
 
 all: ci
 
+# Content digests
+# A digest is written again only when the content of its files or settings changes, so that a
+# target built from it is redone on a change of content and not of dates.
+DIGESTS := $(BUILD)/digests
+define content_digest
+$(DIGESTS)/$(1).sha: FORCE
+	@mkdir -p $(DIGESTS)
+	@set -o pipefail; { cat $(2) && echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk

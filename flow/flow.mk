@@ -39,21 +39,44 @@ FLOW_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
 
 # netlist and constraints in
-# The flow's own synthesis is skipped. A new netlist or SDC removes the stages built on the old one.
+# The flow's own synthesis is skipped. A netlist or SDC of new content removes the stages built
+# on the old one.
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST_FILES)
 	mkdir -p $(FLOW_RESULTS)
-	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*
-	cp $< $@
+	cmp -s $< $@ || { rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*; cp $< $@; }
 
 $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 	mkdir -p $(FLOW_RESULTS)
-	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*
-	cp $< $@
+	cmp -s $< $@ || { rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*; cp $< $@; }
 
-.PHONY: flow-inputs flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-stage flow-run \
+# Stages redone on a change of content
+# The flow's own make follows dates and does not see the hooks. Each stage keeps a digest of the
+# files that it reads, and a new digest removes the stage's results and all later ones.
+FLOW_HOOK_FILES = $(addprefix $(ROOT)/flow/hooks/,$(1))
+FLOW_STAGE_FILES_2 = $(FLOW_CONFIG) $(ROOT)/flow/flow.mk $(ROOT)/tools/tools.mk \
+  $(call FLOW_HOOK_FILES,macros.tcl pins.tcl pdn.tcl scan_swap.tcl)
+FLOW_STAGE_FILES_3 = $(call FLOW_HOOK_FILES,scan_stitch.tcl)
+FLOW_STAGE_FILES_4 = $(call FLOW_HOOK_FILES,cts_pre.tcl cts_post.tcl scan_reorder.tcl)
+FLOW_STAGE_FILES_5 = $(call FLOW_HOOK_FILES,grt_post.tcl port_buffers.tcl)
+FLOW_STAGE_FILES_6 = $(call FLOW_HOOK_FILES,final_pre.tcl)
+FLOW_STAMPS = $(FLOW_WORK)/stamps
+
+flow-stamps:
+	@mkdir -p $(FLOW_STAMPS) $(FLOW_RESULTS)
+	@set -o pipefail; $(foreach stage,2 3 4 5 6,\
+	  digest=$$(cat $(FLOW_STAGE_FILES_$(stage)) | sha256sum) || exit 1; \
+	  if [ "$$digest" != "$$(cat $(FLOW_STAMPS)/$(stage) 2>/dev/null)" ]; then \
+	    echo "flow: new inputs of stage $(stage), its results and later ones removed"; \
+	    rm -f $(if $(filter 2,$(stage)),$(FLOW_RESULTS)/1_synth.*) \
+	      $(foreach later,$(shell seq $(stage) 6),$(FLOW_RESULTS)/$(later)_*); \
+	    echo "$$digest" > $(FLOW_STAMPS)/$(stage); \
+	  fi;)
+
+.PHONY: flow-inputs flow-stamps flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-stage flow-run \
   flow-skew flow-defs flow-clean flow-pictures flow-picture flow-check flow-check-bad flow-early
 
 flow-inputs: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(MAKE) --no-print-directory flow-stamps
 
 flow-floorplan: flow-inputs
 	$(FLOW_MAKE) floorplan
