@@ -19,7 +19,8 @@ SYNTH_EFFORT ?= high
 SYNTH_MARGIN ?= 0.15
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC)
+$(eval $(call content_digest,synth,tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC),$(SYNTH_EFFORT) $(SYNTH_MARGIN) $(SYNTH_LIBS)))
+$(SYNTH_NETLIST): $(DIGESTS)/synth.sha
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
 	$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl -out $(SYNTH_DIR) -sdc $(SYNTH_SDC) -effort $(SYNTH_EFFORT) -margin $(SYNTH_MARGIN) \
