@@ -51,10 +51,10 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 
 # Stages redone on a change of content
 # The flow's own make follows dates and does not see the hooks. Each stage keeps a digest of the
-# files that it reads, and a new digest removes the stage's results and all later ones.
+# files that it reads (the first also of the flow's command line), and a new digest removes the
+# stage's results and all later ones.
 FLOW_HOOK_FILES = $(addprefix $(ROOT)/flow/hooks/,$(1))
-FLOW_STAGE_FILES_2 = $(FLOW_CONFIG) $(ROOT)/flow/flow.mk $(ROOT)/tools/tools.mk \
-  $(call FLOW_HOOK_FILES,macros.tcl pins.tcl pdn.tcl scan_swap.tcl)
+FLOW_STAGE_FILES_2 = $(FLOW_CONFIG) $(call FLOW_HOOK_FILES,macros.tcl pins.tcl pdn.tcl scan_swap.tcl)
 FLOW_STAGE_FILES_3 = $(call FLOW_HOOK_FILES,scan_stitch.tcl)
 FLOW_STAGE_FILES_4 = $(call FLOW_HOOK_FILES,cts_pre.tcl cts_post.tcl scan_reorder.tcl)
 FLOW_STAGE_FILES_5 = $(call FLOW_HOOK_FILES,grt_post.tcl port_buffers.tcl)
@@ -64,7 +64,8 @@ FLOW_STAMPS = $(FLOW_WORK)/stamps
 flow-stamps:
 	@mkdir -p $(FLOW_STAMPS) $(FLOW_RESULTS)
 	@set -o pipefail; $(foreach stage,2 3 4 5 6,\
-	  digest=$$(cat $(FLOW_STAGE_FILES_$(stage)) | sha256sum) || exit 1; \
+	  digest=$$({ cat $(FLOW_STAGE_FILES_$(stage)) && $(if $(filter 2,$(stage)),echo '$(OPENROAD_EXE) $(FLOW_MAKE)',true); } \
+	    | sha256sum) || exit 1; \
 	  if [ "$$digest" != "$$(cat $(FLOW_STAMPS)/$(stage) 2>/dev/null)" ]; then \
 	    echo "flow: new inputs of stage $(stage), its results and later ones removed"; \
 	    rm -f $(if $(filter 2,$(stage)),$(FLOW_RESULTS)/1_synth.*) \
@@ -153,6 +154,7 @@ FLOW_PICTURE_ENV = env $(FLOW_SETTINGS) QT_QPA_PLATFORM=offscreen LEF_FILES="$(F
 # Cells smaller than a pixel are not drawn, so the layout is drawn at two pixels a row and then
 # scaled down, in 128 colours, to keep the committed picture small (ImageMagick).
 flow-pictures:
+	$(MAKE) --no-print-directory flow-defs
 	$(FLOW_PICTURE_ENV) DEF=$(FLOW_FINAL)/scrubbird.def PICTURE=$(FLOW_WORK)/layout_full.png \
 	  openroad -no_init -threads $(FLOW_CORES) -gui $(ROOT)/scripts/layout_picture.tcl > $(FLOW_WORK)/picture_layout.log 2>&1
 	convert $(FLOW_WORK)/layout_full.png -resize 960x -colors 128 PNG8:$(ROOT)/doc/layout.png
