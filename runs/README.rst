@@ -2,11 +2,16 @@ Layout runs
 ===========
 
 Each row is one run of the layout flow on the synthesized netlist, at the slow corner (SS,
-0.63 V, 100 C) with 5% OCV, 27 ps of setup uncertainty and ideal clocks, since no run has
-reached the clock tree yet. WNS and TNS count the functional paths. The flow's SDC leaves
-``scan_en`` free, so it also times the scan enable tree against the 889 ps clock; those paths
-are given apart in the records. Hold is the fast corner's, with ideal clocks. Area is that of
-the cells and taps, without the 6,224 um2 of the four SRAMs.
+0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty. The placement runs had ideal clocks,
+and their hold is the fast corner's with ideal clocks. The sign-off runs are routed, with
+propagated clocks and extracted parasitics, and their hold is the worst over both modes at FF.
+WNS and TNS count the functional paths. The flow's SDC leaves ``scan_en`` free, so it also times
+the scan enable tree against the 889 ps clock; those paths are given apart in the records. Area
+is that of the cells and taps, without the 6,224 um2 of the four SRAMs.
+
+``signoff.csv`` holds the figures of the last whole sign-off run, written by the sign-off
+command (``signoff run signoff/scrubbird.toml --record``). Its ``record`` check holds later runs
+to them.
 
 .. list-table::
    :header-rows: 1
@@ -67,3 +72,11 @@ the cells and taps, without the 6,224 um2 of the four SRAMs.
      - 0
      - 1,240
      - 14,991
+   * - `signoff_02 <signoff_02.rst>`_
+     - routed, whole sign-off run, SIGNOFF PASS
+     - +38.9
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 14,662

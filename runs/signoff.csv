@@ -1,0 +1,21 @@
+name,figure,value
+scrubbird,bench_broadcast_latency_cycles,3
+scrubbird,bench_cycles,2723
+scrubbird,bench_fronthaul_latency_cycles,2
+scrubbird,bench_steady_end_ns,1864.24
+scrubbird,bench_steady_start_ns,498.739
+scrubbird,bench_sustained_flits_per_cycle,1
+scrubbird,bench_uplink_latency_cycles,4
+scrubbird,cell_area_um2,14661.6
+scrubbird,core_area_um2,46293.4
+scrubbird,die_area_um2,48224.7
+scrubbird,excepted_endpoints,2358
+scrubbird,exceptions,17
+scrubbird,hold_slack_ns,0.007235
+scrubbird,max_delays_ns,0.889
+scrubbird,period_ns,0.889
+scrubbird,power_mw,88.237
+scrubbird,setup_slack_ns,0.038915
+scrubbird,synth_cells,70997
+scrubbird,timed_endpoints,102865
+scrubbird,wire_length_um,833116
