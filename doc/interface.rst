@@ -277,8 +277,10 @@ a write to ID, RUNNING, MISMATCH_COUNT or DROP_COUNT, and a CONFIG write with ro
 size outside 32 to 64. A read of an unmapped address returns 0.
 
 The sticky bits and counters live in the core domain. APB reads a copy that a snapshot handshake
-refreshes continuously, so a read returns a copy at most eight APB cycles old. A clear takes effect
-in the core domain within eight APB cycles after its write completes.
+refreshes continuously. A read returns the values that the core held at one moment between eight
+and two APB cycles before the read's setup phase begins, never a fresher copy. A clear acts once in
+the core domain, within six APB cycles after its write completes, and an event in any later core
+cycle sets its bit and counts again.
 
 Where requests meet
 -------------------
