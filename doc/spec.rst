@@ -574,3 +574,51 @@ and RTL checks. Each skid entry costs about 1,500 cells, so D = 8 would move the
 from 50,000, and we keep D = 7, the root's bound. The planned size is corrected to 71,000 cells.
 Note that the locked limits give 100,000 as the planned size, against which the synthesized
 netlist may hold 150,000 cells.
+
+Verification
+------------
+
+The self-checking testbench drives every port from partner models and checks each output flit,
+latency, credit and register read against the specification. Its runs are named in
+``design.json`` (``test=workload``, ``test=staggered`` and so on).
+
+Mutants
+~~~~~~~
+
+The sign-off mutant check draws 30 mutants over the whole RTL and 20 more in control logic. The
+bench catches 28 of the 30 and all 20. The two survivors change nothing at the ports under any
+input sequence that the interface allows. The table gives the reasoning for each, and for a third
+mutant the check that catches it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 33 45
+
+   * - Mutant
+     - What it changes
+     - Why the bench cannot see it, or what catches it
+   * - ``bank_sequencer`` of child B, ``room_take``: ``free != '0`` held at 1 in the pop branch
+     - A further read may be requested in a cycle with a read presented, an operand popped and no
+       free queue entry.
+     - A read is requested only when an entry will be free in its cycle, so ``free`` is at least
+       1 whenever a read is presented. Every pop follows the claim of a filled entry, so ``free``
+       never passes 14 and cannot wrap to 0. Only a sender level that falls for a cycle or two,
+       which the link protocol forbids, could let a pop reach a sequencer flushed after its claim.
+       Equivalent.
+   * - ``skid_buffer`` of child B, clock gate of store entry 5: ``in_valid`` held at 1
+     - Entry 5 loads the source flit in every cycle in which the write pointer stands on it, valid
+       or not.
+     - The entry under the write pointer holds an unread flit only when the store is full, at an
+       occupancy of 7. A source admits a flit only if the occupancy was at most 2 (``par_dn``) or
+       1 (root) in the cycle before, and at most P + 2 flits are on their way then, because the
+       flit in the last stage is the one that the occupancy has not yet counted. The occupancy
+       therefore peaks at 6, which ``test=root``, ``test=leaf``, ``test=one_child`` and
+       ``test=backpressure`` reach. The extra loads fill a free entry, which the next flit
+       overwrites before it is read. Equivalent.
+   * - ``status_sync``, ``start``: ``request_seen & ~snapshot_acknowledge`` inverted
+     - The core clears and captures every third cycle while no request is seen or the acknowledge
+       is high. The last request's clear mask acts again until the next request, and APB loads a
+       copy only a few core cycles old.
+     - Caught by ``test=staggered``. Its clear trials take the copy age and the single action of a
+       clear from :doc:`interface` (Registers), and check each read during the drops against the
+       strays that the clear left.
