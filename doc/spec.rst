@@ -367,6 +367,13 @@ downstream ready, one entry holds the flit being sent, so one flit per cycle nee
      - 6
      - 7
 
+Note that this count takes one flit twice. The flit in the last stage is the one that the
+occupancy has not yet counted, so at most P + 2 flits can still arrive, and the bench never saw
+an occupancy above 6 in any run (see Mutants below). The seventh entry at the root is therefore
+margin, and D = 6 would have sustained one flit per cycle there as well. We keep D = 7, which
+lies within the requirements' 4 to 8 and was frozen with the RTL. The argument was found after
+freeze and was not checked by a run at D = 6.
+
 The root sets D = 7 entries per skid buffer, counting the output register. The requirements
 accept 4 to 8. The first synthesis count sets the final value within 7 to 8, nearest the planned
 size.
