@@ -102,5 +102,15 @@ Not run or unchecked
 Antennas have no rules in the kit. The DRC deck ran on 101 of the die's 504 windows. The SRAM
 has a typical timing view and no layout, so paths into it are estimates, and LVS and DRC take it
 as its LEF pins. IR drop is static, with the supply fed over all M9 pins. Glitch power is left
-out, since the activity comes from a run without cell delays. Three mutants survive (a sequencer
-room compare, a skid buffer's clock-gate enable and the status snapshot start).
+out, since the activity comes from a run without cell delays. Three mutants survived this run (a
+sequencer room compare, a skid buffer's clock-gate enable and the status snapshot start).
+
+After this run
+--------------
+
+The bench then got sharper status checks in ``test=staggered``, with the copy age and the single
+action of a clear settled in ``doc/interface.rst``. A partial run on the same saved layout
+(``--only design,bench,coverage,mutants,gatesim --record``, folder ``bench_03``) passed all five
+checks with the recorded figures unchanged. It catches 28 of 30 mutants and 20 of 20 in control
+logic. The two survivors are argued equivalent in ``doc/spec.rst`` (Mutants). The RTL and the
+layout did not change, so the other checks of this run still stand.
