@@ -77,7 +77,8 @@
       "+test=scaling",
       "+test=mismatch",
       "+test=staggered",
-      "+test=batch32"
+      "+test=batch32",
+      "+test=skid_phases"
     ]
   },
   "spec": "doc/spec.rst",

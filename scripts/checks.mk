@@ -5,10 +5,10 @@ CHECKS_DIR := $(BUILD)/checks
 PYTHON ?= python3
 
 .PHONY: checks checks-bad check-scan check-scan-bad check-x check-x-netlist check-x-bad \
-  check-targets check-targets-bad
+  check-targets check-targets-bad check-skid check-skid-bad check-levels-bad
 
-checks: check-scan check-x check-x-netlist check-targets
-checks-bad: check-scan-bad check-x-bad check-targets-bad
+checks: check-scan check-x check-x-netlist check-targets check-skid
+checks-bad: check-scan-bad check-x-bad check-targets-bad check-skid-bad check-levels-bad
 
 # kit cell models
 # The kit gives RVT models only, so each flavour gets a run-time copy with its own cell names.
@@ -130,3 +130,44 @@ check-targets-bad:
 	@grep "^targets:" $(TARGETS_DIR)_bad/check.log
 	@grep -q "^targets: SLVT .* FAIL, utilization" $(TARGETS_DIR)_bad/check.log || { echo "the SLVT share was not found over the limit"; exit 1; }
 	@echo "targets: the SLVT share over the limit caught: PASS"
+
+# skid buffer depth
+# The root's skid_phases run at the frozen depth of 7 and, in a bench-only build whose two
+# depth parameters are overridden, at 6. Each run asserts a bound of one below the depth.
+SKID_DIR := $(CHECKS_DIR)/skid
+BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+
+# $(call bench_run,TOP,EXTRA FILES,PLUSARGS,LOG)
+bench_run = $(call sim_run,$(1),$(SRAM_MODEL) $(RTL_FILES) $(BENCH_FILES) $(2),,$(X_RTL_LIBRARY),) \
+  +period_ns=0.889 $(3) > $(4) 2>&1
+
+# $(call skid_result,DEPTH,LOG): the peaks, and PASS only for a passing run with all three
+skid_result = status=$$?; peaks=$$(grep "^FIGURE skid_peak_" $(2) | awk '{printf " %s %s,", substr($$2, 11), $$3}'); \
+  if test $$status -eq 0 && test "$$(tail -1 $(2))" = "BENCH PASS" && test $$(grep -c "^FIGURE skid_peak_" $(2)) -eq 3; \
+  then echo "skid depth $(1): peak$${peaks} bound $$(($(1) - 1)): PASS"; \
+  else grep -m 3 "Error\|error\|BENCH FAIL" $(2); echo "skid depth $(1): peak$${peaks} exit status $$status: FAIL"; false; fi
+
+check-skid:
+	@rm -rf $(SKID_DIR)
+	@mkdir -p $(SKID_DIR)
+	@$(call bench_run,scrubbird_tb,,+test=skid_phases,$(SKID_DIR)/depth_7.log); $(call skid_result,7,$(SKID_DIR)/depth_7.log)
+	@$(call bench_run,skid_depth_6,tests/cases/skid_depth_6.sv,+test=skid_phases +skid_depth=6,$(SKID_DIR)/depth_6.log); \
+	  $(call skid_result,6,$(SKID_DIR)/depth_6.log)
+
+# The frozen depth of 7 held to the bound of a depth of 6
+check-skid-bad:
+	@mkdir -p $(SKID_DIR)_bad
+	@! { $(call bench_run,scrubbird_tb,,+test=skid_phases +skid_depth=6,$(SKID_DIR)_bad/depth_7.log); \
+	  $(call skid_result,6,$(SKID_DIR)_bad/depth_7.log); } || { echo "the bound of 5 passed a skid buffer of 7"; exit 1; }
+	@grep -q "skid buffer holds 6 flits, above the bound of 5" $(SKID_DIR)_bad/depth_7.log \
+	  || { echo "the skid bound did not fire"; exit 1; }
+	@echo "skid bound: six flits against a bound of 5 caught: PASS"
+
+# A partner level low for two cycles, which the link protocol forbids
+check-levels-bad:
+	@mkdir -p $(CHECKS_DIR)/levels_bad
+	@! $(call bench_run,level_glitch,tests/cases/level_glitch.sv,+test=workload,$(CHECKS_DIR)/levels_bad/workload.log) \
+	  || ! grep -q "^BENCH PASS" $(CHECKS_DIR)/levels_bad/workload.log || { echo "the bench passed a short level"; exit 1; }
+	@grep -m 1 "cha_up_sender_up rose after 2 cycles low" $(CHECKS_DIR)/levels_bad/workload.log \
+	  || { echo "the level check did not fire"; exit 1; }
+	@echo "link levels: a partner level low for two cycles caught: PASS"
