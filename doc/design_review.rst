@@ -1,10 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan,
-and again later from the plan and the requirements alone. Each finding below has its failing
-case, its severity, the fix or the reason for none, and the test or run that covers it. Findings
-S1 and S2 come from the second review.
+The plan was reviewed twice against the requirements, before design work and again later. Each
+finding below has its failing case, its severity, the fix or the reason for none, and the test or
+run that covers it. Findings S1 and S2 come from the second review.
 
 .. list-table::
    :header-rows: 1
@@ -45,11 +44,16 @@ S1 and S2 come from the second review.
      - Depth derived from the loop and the early return (14 entries, S2).
      - ``test=workload`` sustained figure
    * - R5
-     - Root with D = 6 and a downstream ready falling in cycle 10. The registered local ready still
-       admits flits in cycles 11 and 12, and seven flits must fit in six entries.
-     - high
-     - Reserve P + 3 entries, so full rate needs D >= P + 4 = 7 at the root.
-     - bench run ``test=root`` (random downstream stalls, no flit lost)
+     - Root with D = 6 and a downstream ready falling in cycle 10. As first stated, the registered
+       local ready still admits flits in cycles 11 and 12, and seven flits must fit in six
+       entries. The count is one flit too high. With a limit of one flit, the ready of cycle 12
+       is decided from the occupancy of cycle 11, which already holds two, so only cycle 11 admits
+       a flit and six arrive.
+     - high, withdrawn
+     - None needed. The frozen RTL reserves P + 3 entries, so full rate needs D >= P + 4 = 7 at
+       the root, and the seventh entry is margin (:doc:`spec`, Skid buffer depth).
+     - bench run ``test=skid_phases`` at D = 7 (peak 6) and in a bench-only build at D = 6
+       (peak 5), ``make check-skid``
    * - R6
      - Software holds ``rst_n`` low for 16 cycles, and the fronthaul valid registers reset with it,
        losing about 19 samples.
@@ -97,8 +101,8 @@ S1 and S2 come from the second review.
    * - R13
      - D chosen nearest the planned 50,000 cells would always be 8.
      - low
-     - None. D is the requirements' sizing parameter, R5 sets its floor at 7, and nothing else is
-       added to reach a size.
+     - None. D is the requirements' sizing parameter and was frozen at 7, the least depth that
+       sustains full rate under the RTL's room rule, and nothing else is added to reach a size.
      - first synthesis count, root-role stall run
    * - S1
      - The parent leaves reset first and grants its two credits while the child is still in reset,

@@ -346,33 +346,64 @@ Skid buffer depth
 
 The source of a skid buffer (``par_dn_ready``, or ``loc_in_ready`` at the root) is a register, so
 it may raise ready only if every enabled skid buffer has room for all flits that can still arrive
-after the decision. These are the P flits in the stages between the port and the skid buffer, the
-flit at the port in the decision cycle, the flit that the decision admits, and one more for the
-cycle that the occupancy takes to reach the decision register. That is P + 3 entries. With the
-downstream ready, one entry holds the flit being sent, so one flit per cycle needs D >= P + 4.
+after the decision. The decision in cycle c reads the occupancy register of cycle c, which counts
+every flit that entered the buffer up to cycle c - 1. Still to come are the P flits in the stages
+between the port and the buffer (the last of them enters the buffer in cycle c), the flit at the
+port in cycle c and the flit that the decision admits in cycle c + 1. That is P + 2 flits.
+
+The RTL reserves one entry more. Ready rises only at an occupancy of at most D - P - 3 (D - 6 at
+the root, D - 5 for ``par_dn``), because its derivation counted the flit entering the buffer in
+cycle c twice, once as a stage and once for the occupancy register's delay. The comment above the
+limits in ``core_control`` still gives that count. A buffer therefore never holds more than
+D - 1 flits. With the downstream ready, one entry holds the flit being sent, so one flit per cycle
+needs D >= P + 4 under this rule, and would need D >= P + 3 under an exact one.
 
 .. list-table::
    :header-rows: 1
 
    * - Source
      - P
-     - Room needed
+     - Flits after the decision
+     - Entries reserved
      - Depth for full rate
+     - Bound on the occupancy
    * - ``par_dn`` (internal, leaf)
      - 2 (R1, R2)
+     - 4
      - 5
      - 6
+     - D - 1
    * - ``loc_in`` (root)
      - 3 (R1, R2, R3)
+     - 5
      - 6
      - 7
+     - D - 1
 
-Note that this count takes one flit twice. The flit in the last stage is the one that the
-occupancy has not yet counted, so at most P + 2 flits can still arrive, and the bench never saw
-an occupancy above 6 in any run (see Mutants below). The seventh entry at the root is therefore
-margin, and D = 6 would have sustained one flit per cycle there as well. We keep D = 7, which
-lies within the requirements' 4 to 8 and was frozen with the RTL. The argument was found after
-freeze and was not checked by a run at D = 6.
+The bench run ``test=skid_phases`` settles the count at the root. From an idle engine it sends
+bursts of 24 flits, and the downstream ready of one port, or of all three, falls 0 to 8 cycles
+after the first transfer of a burst and stays low for 20 cycles. The peak of each buffer equals
+the limit plus P + 2, that is D - 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Root limit
+     - Peak occupancy (A, B, detector)
+   * - D = 7, frozen RTL
+     - 1
+     - 6, 6, 6
+   * - D = 6, bench-only build (both depth parameters overridden)
+     - 0
+     - 5, 5, 5
+
+These figures come from ``make check-skid`` (run signoff_03 and later). A root at D = 6 under an
+exact rule would have a limit of one and the same peak of six, so it would have sustained one
+flit per cycle. Under the frozen rule, D = 6 admits flits only into empty buffers and runs well
+below full rate. We keep D = 7, which lies within the requirements' 4 to 8 and was frozen with the
+RTL, and its seventh entry at the root is margin. Every bench run asserts the bound of D - 1 = 6
+on each buffer, counted at the pins (see Verification below).
 
 The root sets D = 7 entries per skid buffer, counting the output register. The requirements
 accept 4 to 8. The first synthesis count sets the final value within 7 to 8, nearest the planned
@@ -587,7 +618,28 @@ Verification
 
 The self-checking testbench drives every port from partner models and checks each output flit,
 latency, credit and register read against the specification. Its runs are named in
-``design.json`` (``test=workload``, ``test=staggered`` and so on).
+``design.json`` (``test=workload``, ``test=staggered`` and so on). Two checks in every run hold
+the premises of the mutant arguments below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check in every run
+     - Fails when
+     - Seen failing by
+   * - Skid occupancy at the pins
+     - a port's count of flits past the pipeline and not yet taken exceeds D - 1 = 6, or the port's
+       valid disagrees with a nonzero count
+     - ``make check-skid-bad`` (the frozen depth held to a bound of 5)
+   * - Link level low time
+     - any link level, ``par_up_sender_up``, ``cha_up_receiver_up``, ``chb_up_receiver_up`` or the
+       partners' ``cha_up_sender_up``, ``chb_up_sender_up`` and ``par_up_receiver_up``, rises
+       fewer than 16 cycles after it fell
+     - ``make check-levels-bad`` (child A's level low for two cycles)
+
+The count at the pins takes a flit as entering the skid buffer four cycles after its local
+transfer at the root and three cycles after its downlink transfer elsewhere, as the pipeline
+gives (Pipeline and latencies above).
 
 Mutants
 ~~~~~~~
@@ -611,17 +663,18 @@ mutant the check that catches it.
        1 whenever a read is presented. Every pop follows the claim of a filled entry, so ``free``
        never passes 14 and cannot wrap to 0. Only a sender level that falls for a cycle or two,
        which the link protocol forbids, could let a pop reach a sequencer flushed after its claim.
-       Equivalent.
+       Equivalent. Every bench run checks the protocol premise: each link level, the block's own
+       and the partners', stays low for at least 16 cycles once it falls. The sequencer's own
+       invariants (``free`` at least 1 with a read presented, never above 14) cannot be seen at
+       the pins and rest on the argument above.
    * - ``skid_buffer`` of child B, clock gate of store entry 5: ``in_valid`` held at 1
      - Entry 5 loads the source flit in every cycle in which the write pointer stands on it, valid
        or not.
      - The entry under the write pointer holds an unread flit only when the store is full, at an
-       occupancy of 7. A source admits a flit only if the occupancy was at most 2 (``par_dn``) or
-       1 (root) in the cycle before, and at most P + 2 flits are on their way then, because the
-       flit in the last stage is the one that the occupancy has not yet counted. The occupancy
-       therefore peaks at 6, which ``test=root``, ``test=leaf``, ``test=one_child`` and
-       ``test=backpressure`` reach. The extra loads fill a free entry, which the next flit
-       overwrites before it is read. Equivalent.
+       occupancy of 7. The occupancy never passes D - 1 = 6 (Skid buffer depth above). The extra
+       loads fill a free entry, which the next flit overwrites before it is read. Equivalent.
+       Every bench run counts each buffer's occupancy at the pins, ties the count to the port's
+       valid in every cycle and fails above 6. ``test=skid_phases`` reaches 6 on every port.
    * - ``status_sync``, ``start``: ``request_seen & ~snapshot_acknowledge`` inverted
      - The core clears and captures every third cycle while no request is seen or the acknowledge
        is high. The last request's clear mask acts again until the next request, and APB loads a
