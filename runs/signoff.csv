@@ -2,6 +2,9 @@ name,figure,value
 scrubbird,bench_broadcast_latency_cycles,3
 scrubbird,bench_cycles,2723
 scrubbird,bench_fronthaul_latency_cycles,2
+scrubbird,bench_skid_peak_a,6
+scrubbird,bench_skid_peak_b,6
+scrubbird,bench_skid_peak_detector,6
 scrubbird,bench_steady_end_ns,1864.24
 scrubbird,bench_steady_start_ns,498.739
 scrubbird,bench_sustained_flits_per_cycle,1
