@@ -637,6 +637,10 @@ the premises of the mutant arguments below.
        fewer than 16 cycles after it fell
      - ``make check-levels-bad`` (child A's level low for two cycles)
 
+Beside the bench, ``make check-sequencer`` proves the bank sequencer's room invariants
+(``formal/sequencer_room.sby``), and ``make check-sequencer-bad`` shows the proof failing on a copy
+whose sequencer requests reads without room.
+
 The count at the pins takes a flit as entering the skid buffer four cycles after its local
 transfer at the root and three cycles after its downlink transfer elsewhere, as the pipeline
 gives (Pipeline and latencies above).
@@ -665,8 +669,11 @@ mutant the check that catches it.
        which the link protocol forbids, could let a pop reach a sequencer flushed after its claim.
        Equivalent. Every bench run checks the protocol premise: each link level, the block's own
        and the partners', stays low for at least 16 cycles once it falls. The sequencer's own
-       invariants (``free`` at least 1 with a read presented, never above 14) cannot be seen at
-       the pins and rest on the argument above.
+       invariants cannot be seen at the pins. ``make check-sequencer`` proves them by induction
+       for every input sequence in which a pop never comes with every entry free: ``free`` stays
+       at most 14, a requested read always has a free entry, and the mutated term (a read
+       presented and a pop with ``free`` at 0) never arises. That premise rests on the operand
+       queue, which pops only filled entries, and on the levels' low time.
    * - ``skid_buffer`` of child B, clock gate of store entry 5: ``in_valid`` held at 1
      - Entry 5 loads the source flit in every cycle in which the write pointer stands on it, valid
        or not.

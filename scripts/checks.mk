@@ -5,10 +5,10 @@ CHECKS_DIR := $(BUILD)/checks
 PYTHON ?= python3
 
 .PHONY: checks checks-bad check-scan check-scan-bad check-x check-x-netlist check-x-bad \
-  check-targets check-targets-bad check-skid check-skid-bad check-levels-bad
+  check-targets check-targets-bad check-skid check-skid-bad check-levels-bad check-sequencer check-sequencer-bad
 
-checks: check-scan check-x check-x-netlist check-targets check-skid
-checks-bad: check-scan-bad check-x-bad check-targets-bad check-skid-bad check-levels-bad
+checks: check-scan check-x check-x-netlist check-targets check-skid check-sequencer
+checks-bad: check-scan-bad check-x-bad check-targets-bad check-skid-bad check-levels-bad check-sequencer-bad
 
 # kit cell models
 # The kit gives RVT models only, so each flavour gets a run-time copy with its own cell names.
@@ -171,3 +171,29 @@ check-levels-bad:
 	@grep -m 1 "cha_up_sender_up rose after 2 cycles low" $(CHECKS_DIR)/levels_bad/workload.log \
 	  || { echo "the level check did not fire"; exit 1; }
 	@echo "link levels: a partner level low for two cycles caught: PASS"
+
+# bank sequencer room
+# A proof that the sequencer requests a read only with a free queue entry and never counts more
+# than 14 free, given that a pop never comes with every entry free.
+SEQUENCER_DIR := $(CHECKS_DIR)/sequencer
+
+# $(call room_proof,FOLDER): runs the proof from FOLDER, which holds rtl/ and formal/
+room_proof = cd $(1) && sby -f -d run formal/sequencer_room.sby > sby.log 2>&1; status=$$?; \
+  result=$$(grep -o "DONE (.*)" sby.log); echo "sequencer room proof: $${result:-no result, exit status $$status}"; \
+  test $$status -eq 0 && echo "$$result" | grep -q "^DONE (PASS"
+
+check-sequencer:
+	@rm -rf $(SEQUENCER_DIR)
+	@mkdir -p $(SEQUENCER_DIR)
+	@cp -r rtl formal $(SEQUENCER_DIR)/
+	@$(call room_proof,$(SEQUENCER_DIR))
+
+# A copy whose sequencer requests reads whatever room it has
+check-sequencer-bad:
+	@rm -rf $(SEQUENCER_DIR)_bad
+	@mkdir -p $(SEQUENCER_DIR)_bad
+	@cp -r rtl formal $(SEQUENCER_DIR)_bad/
+	@patch -s -d $(SEQUENCER_DIR)_bad -p1 < tests/cases/sequencer_room_hold.patch
+	@! { $(call room_proof,$(SEQUENCER_DIR)_bad); } || { echo "the proof passed a sequencer with no room check"; exit 1; }
+	@grep -q "^DONE (FAIL" <(grep -o "DONE (.*)" $(SEQUENCER_DIR)_bad/sby.log) || { echo "no assertion failed"; exit 1; }
+	@echo "sequencer room proof: the missing room check caught: PASS"

@@ -21,7 +21,7 @@ step() {
 }
 
 step function signoff run signoff/scrubbird.toml --only lock,design,bench,coverage,mutants --out build/ci_function
-step skid-depth make --no-print-directory check-skid check-skid-bad check-levels-bad
+step bench-premises make --no-print-directory check-skid check-skid-bad check-levels-bad check-sequencer check-sequencer-bad
 
 step synthesis make --no-print-directory synth \
   && step placement make --no-print-directory flow-place \
