@@ -197,3 +197,8 @@ check-sequencer-bad:
 	@! { $(call room_proof,$(SEQUENCER_DIR)_bad); } || { echo "the proof passed a sequencer with no room check"; exit 1; }
 	@grep -q "^DONE (FAIL" <(grep -o "DONE (.*)" $(SEQUENCER_DIR)_bad/sby.log) || { echo "no assertion failed"; exit 1; }
 	@echo "sequencer room proof: the missing room check caught: PASS"
+
+# worst paths of the last whole sign-off run: hold at FF and setup at SS, both modes
+.PHONY: worst-paths
+worst-paths:
+	@$(PYTHON) scripts/worst_paths.py $(BUILD)/signoff/scrubbird
