@@ -40,6 +40,11 @@ ci:
 # port drivers, so that each carries its own clock-to-output times.
 VIEWS := $(BUILD)/views
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+SIGNOFF_OUT := $(BUILD)/signoff/scrubbird
+SIGNOFF_SPEF_ss := $(SIGNOFF_OUT)/parasitics/SS.spef
+SIGNOFF_SPEF_ff := $(SIGNOFF_OUT)/parasitics/FF.spef
+VIEW_SDC_FILES := constraints/scrubbird_func.sdc constraints/scrubbird_shift.sdc
+VIEW_THREADS ?= 4
 # The kit ships a second, later RVT FF file of the simple cells, which the flow does not load.
 VIEW_LIBS_ss = $(foreach flavour,$(SYNTH_FLAVOURS),$(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_$(flavour)_SS_nldm_2*.lib*))) \
   $(ASAP7_LIB_DIR)/fakeram7_64x256.lib
@@ -48,25 +53,38 @@ VIEW_LIBS_ff = $(filter-out %_250407.lib.gz,$(foreach flavour,$(SYNTH_FLAVOURS),
 VIEW_ENV = ODB_FILE=$(FINAL_ODB) RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules OUT_DIR=$(VIEWS) \
   SDC_FILE=$(ROOT)/constraints/scrubbird_func.sdc SDC_NO_PORT_DRIVERS=1
 
+# The hand-off constraints count the port budgets from the registers nearest the mean clock arrival
+# under sign-off's parasitics, which must come from a sign-off run on this very layout (its report
+# names the layout by digest). They are measured in OpenROAD, with the helper's code that sign-off
+# runs there.
 views:
 	test -f $(FINAL_ODB) || { echo "missing: $(FINAL_ODB)"; exit 1; }
+	for spef in $(SIGNOFF_SPEF_ss) $(SIGNOFF_SPEF_ff); do \
+	  test -s $$spef || { echo "views: sign-off's parasitics $$spef are missing; the views are built after a sign-off run on this layout (make signoff)"; exit 1; }; \
+	done
+	grep -q "$$(sha256sum < $(FLOW_FINAL)/scrubbird.def | cut -d' ' -f1)" $(SIGNOFF_OUT)/report.json \
+	  || { echo "views: $(SIGNOFF_OUT) comes from a sign-off run on another layout"; exit 1; }
 	mkdir -p $(VIEWS)
+	LEF_FILES="$(FLOW_LEFS)" DEF=$(FLOW_FINAL)/scrubbird.def LIB_FILES_ss="$(VIEW_LIBS_ss)" LIB_FILES_ff="$(VIEW_LIBS_ff)" \
+	  SPEF_ss=$(SIGNOFF_SPEF_ss) SPEF_ff=$(SIGNOFF_SPEF_ff) SDC_FILES="$(VIEW_SDC_FILES)" OUT_DIR=$(VIEWS) \
+	  openroad -no_init -threads $(VIEW_THREADS) -exit scripts/write_handoff_sdc.tcl > $(VIEWS)/sdc.log 2>&1 \
+	  || { tail -20 $(VIEWS)/sdc.log; exit 1; }
+	grep "^reference\|^wrote" $(VIEWS)/sdc.log
 	$(VIEW_ENV) CORNER=ss LIB_FILES="$(VIEW_LIBS_ss)" WRITE_LAYOUT_VIEWS=1 $(OPENROAD_EXE) -no_init -exit \
 	  scripts/write_views.tcl > $(VIEWS)/ss.log 2>&1 || { tail -20 $(VIEWS)/ss.log; exit 1; }
 	$(VIEW_ENV) CORNER=ff LIB_FILES="$(VIEW_LIBS_ff)" $(OPENROAD_EXE) -no_init -exit \
 	  scripts/write_views.tcl > $(VIEWS)/ff.log 2>&1 || { tail -20 $(VIEWS)/ff.log; exit 1; }
 	cp $(FLOW_FINAL)/scrubbird.gds $(VIEWS)/scrubbird.gds
-	cp constraints/scrubbird_func.sdc constraints/scrubbird_shift.sdc $(VIEWS)/
 	DEF=$(FLOW_FINAL)/scrubbird.def PIN_FILE=$(VIEWS)/scrubbird.pins LEF_FILES="$(FLOW_LEFS)" \
 	  openroad -no_init -exit scripts/write_pin_order.tcl > $(VIEWS)/pins.log 2>&1 || { tail -5 $(VIEWS)/pins.log; exit 1; }
 	ls $(VIEWS)
 
-# Everything from a clean checkout to GDS, the views, the whole sign-off run and the own checks.
-# SIGNOFF_FLAGS=--release adds the release bars.
+# Everything from a clean checkout to GDS, the whole sign-off run, the views on its parasitics
+# and the own checks. SIGNOFF_FLAGS=--release adds the release bars.
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory flow-final
-	$(MAKE) --no-print-directory views
 	signoff run signoff/scrubbird.toml --out build/signoff/scrubbird $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory checks CHECK_NETLIST=$(FLOW_FINAL)/scrubbird.v TARGET_DEF=$(FLOW_FINAL)/scrubbird.def

@@ -1,0 +1,247 @@
+# Hand-off constraints: each mode's SDC with the port budgets' reference resolved on the signed-off layout
+# Environment: LEF_FILES, DEF, LIB_FILES_ss, LIB_FILES_ff, SPEF_ss, SPEF_ff, SDC_FILES (functional first), OUT_DIR
+
+# Sign-off reads the constraints with neither layout switch set.
+unset -nocomplain ::env(SDC_TEST_PINS_FREE) ::env(SDC_NO_PORT_DRIVERS)
+
+# both corners in one session
+set corners {ss ff}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $::env(LIB_FILES_$corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+foreach corner $corners {
+  read_spef -corner $corner $::env(SPEF_$corner)
+}
+
+# functional constraints, as sign-off reads them
+set sdc_files $::env(SDC_FILES)
+set clock_tree_built 1
+source [lindex $sdc_files 0]
+
+# Reference pins
+# at_mean_arrival takes the register whose clock pin lies nearest the mean at both corners.
+# Its distance from the mean is our own measurement, midway between early and late arrival.
+proc pin_latency {pin clock corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no rising arrival of $clock at [get_full_name $pin] at $corner"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+set references {}
+foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+  set words [at_mean_arrival $clock]
+  if {[llength $words] != 4} {
+    error "$clock has no reference pin; is the clock tree in the layout?"
+  }
+  set pin [lindex $words 3]
+  set name [get_full_name $pin]
+  set offsets {}
+  foreach corner $corners {
+    set mean [mean_clock_arrival $clock $corner]
+    set latency [pin_latency $pin $clock $corner]
+    lappend offsets $corner [expr {$latency - $mean}]
+    puts [format "reference %s %s %s mean %.3f latency %.3f offset %.3f ps" $clock $name $corner $mean $latency \
+      [expr {$latency - $mean}]]
+  }
+  dict set references $clock [list $name $offsets]
+}
+
+# Conversion to plain SDC
+# A second interpreter runs the constraints' Tcl (variables, loops, the budget proc), while each SDC
+# command it reaches is written out as a literal line. Comments are copied from the text, except the
+# lines that explain a layout switch, which the hand-off no longer has.
+
+proc word {text} {
+  if {[regexp {^\[.*\]$} $text] || [regexp {^[-A-Za-z0-9_.*/]+$} $text]} {
+    return $text
+  }
+  return "{$text}"
+}
+
+proc emit {line} {
+  lappend ::output $line
+}
+
+proc flush_comments {} {
+  foreach line $::pending {
+    emit $line
+  }
+  set ::pending {}
+}
+
+proc record {command args} {
+  if {[llength $args] && [lindex $args end] eq ""} {
+    return
+  }
+  if {$command eq "create_clock"} {
+    set ::clocks_seen 1
+  }
+  if {$command eq "set_driving_cell"} {
+    emit "# Sign-off times the inputs behind this driver. The Liberty models are written without it,"
+    emit "# because the die's own cells drive the pins there."
+  }
+  emit [join [concat $command [lmap arg $args { word $arg }]]]
+}
+
+# Ports of one direction, with whole buses folded into one pattern
+proc ports_of {direction patterns} {
+  set names [lsort -dictionary [lmap port [get_ports -filter "direction == $direction" $patterns] { get_full_name $port }]]
+  set buses {}
+  set singles {}
+  foreach name $names {
+    if {[regexp {^(.*)\[[0-9]+\]$} $name -> base]} {
+      dict lappend buses $base $name
+    } else {
+      lappend singles $name
+    }
+  }
+  set folded $singles
+  dict for {base bits} $buses {
+    if {[llength $bits] == [llength [get_ports "$base\[*\]"]]} {
+      lappend folded "$base\[*\]"
+    } else {
+      lappend folded {*}$bits
+    }
+  }
+  if {![llength $folded]} {
+    return ""
+  }
+  return "\[get_ports {[join $folded]}\]"
+}
+
+proc object_query {command args} {
+  if {$command eq "get_ports" && [lindex $args 0] eq "-filter"} {
+    if {![regexp {^direction == (input|output)$} [lindex $args 1] -> direction]} {
+      error "unexpected port filter: [lindex $args 1]"
+    }
+    return [ports_of $direction [lindex $args 2]]
+  }
+  if {[llength $args]} {
+    return "\[$command [join [lmap arg $args { word $arg }]]\]"
+  }
+  return "\[$command\]"
+}
+
+proc reference {clock} {
+  lassign [dict get $::references $clock] name offsets
+  if {![llength [lsearch -all $::pending "*budgets count from*"]]} {
+    lappend ::pending "# At the die the neighbour's registers are balanced to the same mean arrival, and each clock's"
+    lappend ::pending "# reference is the register clock pin nearest that mean in the signed-off layout."
+  }
+  set distances [lmap corner {ss ff} object {"the mean" "it"} {
+    set offset [dict get $offsets $corner]
+    format "%.3f ps %s %s at %s" [expr {abs($offset)}] [expr {$offset < 0 ? "before" : "after"}] $object \
+      [string toupper $corner]
+  }]
+  lappend ::pending "# $clock budgets count from $name,"
+  lappend ::pending "# whose clock arrives [join $distances { and }]."
+  list -clock $clock -reference_pin "\[get_pins {$name}\]"
+}
+
+proc refuse_source {file} {
+  if {[file tail $file] ne "sdc.tcl"} {
+    error "the hand-off SDC must stand alone, but the constraints source $file"
+  }
+}
+
+proc new_recorder {} {
+  if {[interp exists recorder]} {
+    interp delete recorder
+  }
+  interp create recorder
+  foreach command {create_clock set_clock_uncertainty set_timing_derate set_case_analysis set_driving_cell set_load
+                   set_input_delay set_output_delay set_max_delay set_false_path} {
+    interp alias recorder $command {} record $command
+  }
+  foreach command {get_ports get_pins get_clocks get_lib_cells all_inputs all_outputs} {
+    interp alias recorder $command {} object_query $command
+  }
+  interp alias recorder at_mean_arrival {} reference
+  interp alias recorder source {} refuse_source
+}
+
+proc convert {text} {
+  set statement ""
+  foreach line [split $text \n] {
+    set trimmed [string trim $line]
+    if {$statement eq "" && [string index $trimmed 0] eq "#"} {
+      lappend ::pending $trimmed
+      continue
+    }
+    if {$statement eq "" && $trimmed eq ""} {
+      if {$::clocks_seen && !$::propagated} {
+        emit ""
+        emit "# The clock tree is built, so its latency counts."
+        emit "set_propagated_clock \[all_clocks\]"
+        set ::propagated 1
+      }
+      flush_comments
+      emit ""
+      continue
+    }
+    append statement $line \n
+    if {![info complete $statement]} {
+      continue
+    }
+    regexp {^\s*(\S+)} $statement -> first
+    if {$first eq "if"} {
+      if {[llength $statement] != 3} {
+        error "only a plain if is converted: $statement"
+      }
+      set switch_at [lsearch -regexp $::pending {SDC_[A-Z_]+}]
+      if {$switch_at >= 0} {
+        set ::pending [lrange $::pending 0 [expr {$switch_at - 1}]]
+      }
+      if {[interp eval recorder [list expr [lindex $statement 1]]]} {
+        convert [string trim [lindex $statement 2] "\n"]
+      }
+    } else {
+      if {$first ni {set lappend proc for foreach source}} {
+        flush_comments
+      }
+      interp eval recorder $statement
+    }
+    set statement ""
+  }
+  if {$statement ne ""} {
+    error "unfinished statement: $statement"
+  }
+}
+
+file mkdir $::env(OUT_DIR)
+foreach sdc $sdc_files {
+  set output {}
+  set pending {}
+  set clocks_seen 0
+  set propagated 0
+  new_recorder
+
+  set file [open $sdc]
+  set text [read $file]
+  close $file
+  convert $text
+  flush_comments
+
+  # title line first, then the generator
+  set lines [linsert $output 1 "# Written by scripts/write_handoff_sdc.tcl from $sdc and the signed-off layout"]
+  set cleaned {}
+  foreach line $lines {
+    if {$line eq "" && [lindex $cleaned end] eq ""} continue
+    lappend cleaned $line
+  }
+  set target [file join $::env(OUT_DIR) [file tail $sdc]]
+  set file [open $target w]
+  puts $file [string trimright [join $cleaned \n]]
+  close $file
+  puts "wrote $target: [llength [lsearch -all -regexp $cleaned {^[a-z]}]] commands"
+}
