@@ -36,8 +36,9 @@ ci:
 	bash scripts/ci.sh
 
 # hand-off views of the final layout
-# Each corner's timing model is written in a session of its own, from constraints without the
-# port drivers, so that each carries its own clock-to-output times.
+# Sign-off's own parasitics of each corner go into that corner's timing model and into the hand-off,
+# so that the views time the layout as sign-off did. Each model is written in a session of its own,
+# from constraints without the port drivers, so that each carries its own clock-to-output times.
 VIEWS := $(BUILD)/views
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 SIGNOFF_OUT := $(BUILD)/signoff/scrubbird
@@ -50,13 +51,11 @@ VIEW_LIBS_ss = $(foreach flavour,$(SYNTH_FLAVOURS),$(sort $(wildcard $(ASAP7_LIB
   $(ASAP7_LIB_DIR)/fakeram7_64x256.lib
 VIEW_LIBS_ff = $(filter-out %_250407.lib.gz,$(foreach flavour,$(SYNTH_FLAVOURS),$(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_$(flavour)_FF_nldm_2*.lib*)))) \
   $(ASAP7_LIB_DIR)/fakeram7_64x256.lib
-VIEW_ENV = ODB_FILE=$(FINAL_ODB) RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules OUT_DIR=$(VIEWS) \
-  SDC_FILE=$(ROOT)/constraints/scrubbird_func.sdc SDC_NO_PORT_DRIVERS=1
+VIEW_ENV = ODB_FILE=$(FINAL_ODB) OUT_DIR=$(VIEWS) SDC_FILE=$(ROOT)/constraints/scrubbird_func.sdc SDC_NO_PORT_DRIVERS=1
 
-# The hand-off constraints count the port budgets from the registers nearest the mean clock arrival
-# under sign-off's parasitics, which must come from a sign-off run on this very layout (its report
-# names the layout by digest). They are measured in OpenROAD, with the helper's code that sign-off
-# runs there.
+# The parasitics must come from a sign-off run on this very layout, which its report names by digest.
+# The reference pins of the hand-off constraints are measured in OpenROAD, with the helper's code
+# that sign-off runs there.
 views:
 	test -f $(FINAL_ODB) || { echo "missing: $(FINAL_ODB)"; exit 1; }
 	for spef in $(SIGNOFF_SPEF_ss) $(SIGNOFF_SPEF_ff); do \
@@ -70,10 +69,15 @@ views:
 	  openroad -no_init -threads $(VIEW_THREADS) -exit scripts/write_handoff_sdc.tcl > $(VIEWS)/sdc.log 2>&1 \
 	  || { tail -20 $(VIEWS)/sdc.log; exit 1; }
 	grep "^reference\|^wrote" $(VIEWS)/sdc.log
-	$(VIEW_ENV) CORNER=ss LIB_FILES="$(VIEW_LIBS_ss)" WRITE_LAYOUT_VIEWS=1 $(OPENROAD_EXE) -no_init -exit \
-	  scripts/write_views.tcl > $(VIEWS)/ss.log 2>&1 || { tail -20 $(VIEWS)/ss.log; exit 1; }
-	$(VIEW_ENV) CORNER=ff LIB_FILES="$(VIEW_LIBS_ff)" $(OPENROAD_EXE) -no_init -exit \
-	  scripts/write_views.tcl > $(VIEWS)/ff.log 2>&1 || { tail -20 $(VIEWS)/ff.log; exit 1; }
+	$(VIEW_ENV) CORNER=ss LIB_FILES="$(VIEW_LIBS_ss)" SPEF_FILE=$(SIGNOFF_SPEF_ss) WRITE_LAYOUT_VIEWS=1 \
+	  $(OPENROAD_EXE) -no_init -threads $(VIEW_THREADS) -exit scripts/write_views.tcl > $(VIEWS)/ss.log 2>&1 \
+	  || { tail -20 $(VIEWS)/ss.log; exit 1; }
+	$(VIEW_ENV) CORNER=ff LIB_FILES="$(VIEW_LIBS_ff)" SPEF_FILE=$(SIGNOFF_SPEF_ff) \
+	  $(OPENROAD_EXE) -no_init -threads $(VIEW_THREADS) -exit scripts/write_views.tcl > $(VIEWS)/ff.log 2>&1 \
+	  || { tail -20 $(VIEWS)/ff.log; exit 1; }
+	cp $(SIGNOFF_SPEF_ss) $(VIEWS)/scrubbird_ss.spef
+	cp $(SIGNOFF_SPEF_ff) $(VIEWS)/scrubbird_ff.spef
+	rm -f $(VIEWS)/scrubbird.spef
 	cp $(FLOW_FINAL)/scrubbird.gds $(VIEWS)/scrubbird.gds
 	DEF=$(FLOW_FINAL)/scrubbird.def PIN_FILE=$(VIEWS)/scrubbird.pins LEF_FILES="$(FLOW_LEFS)" \
 	  openroad -no_init -exit scripts/write_pin_order.tcl > $(VIEWS)/pins.log 2>&1 || { tail -5 $(VIEWS)/pins.log; exit 1; }
