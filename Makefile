@@ -83,12 +83,15 @@ views:
 	  openroad -no_init -exit scripts/write_pin_order.tcl > $(VIEWS)/pins.log 2>&1 || { tail -5 $(VIEWS)/pins.log; exit 1; }
 	ls $(VIEWS)
 
-# Everything from a clean checkout to GDS, the whole sign-off run, the views on its parasitics
-# and the own checks. SIGNOFF_FLAGS=--release adds the release bars.
+include scripts/readback.mk
+
+# Everything from a clean checkout to GDS, the whole sign-off run, the views from its parasitics,
+# their read-back and the own checks. SIGNOFF_FLAGS=--release adds the release bars.
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory flow-final
 	signoff run signoff/scrubbird.toml --out build/signoff/scrubbird $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory views-check
 	$(MAKE) --no-print-directory checks CHECK_NETLIST=$(FLOW_FINAL)/scrubbird.v TARGET_DEF=$(FLOW_FINAL)/scrubbird.def
