@@ -1,65 +1,265 @@
 Integration notes
 =================
 
-These notes are for the die integrator and for the software that configures the tree. The ports
-and registers are specified in :doc:`interface`.
+``scrubbird`` is the tree all-reduce engine of one baseband die: a flat ASAP7 macro of 277.776 x
+173.61 um with four ``fakeram7_64x256`` SRAMs, a 1.125 GHz core clock and an APB register block on
+a clock of its own. These notes are for the die integrator and for the software that configures
+the tree. The ports and registers are specified in :doc:`interface`, and the architecture in
+:doc:`spec`.
+
+Every figure below comes from the layout that the whole sign-off run ``signoff_02`` passed (its
+record is ``runs/signoff_02.rst``), or from ``make views-check`` on the views of that layout.
 
 Hand-off views
 --------------
 
-``make views`` builds the views below from a clean checkout into ``build/views/``.
+``make views`` writes the views into ``build/views/`` once a sign-off run on the same layout has
+finished, because the timing views and the constraints rest on that run's parasitics. It stops if
+sign-off's parasitics are missing, or if the sign-off report names another layout. ``make
+signoff`` runs synthesis, the layout, the sign-off run, the views and their read-back in that
+order.
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 26 60
 
    * - View
      - File
+     - How it is made
    * - Layout
      - ``scrubbird.gds``
+     - The flow's final GDS with the pins drawn as metal, as sign-off checked it. It differs from
+       the copy that ``signoff_02`` read only in the GDS time stamps.
    * - Abstract
      - ``scrubbird.lef``
+     - Written from the final database, with every layer in use blocked over the whole outline.
    * - Netlist
      - ``scrubbird.v``
+     - The final netlist without taps, fillers and decaps.
    * - Parasitics
-     - ``scrubbird.spef``
+     - ``scrubbird_ss.spef``, ``scrubbird_ff.spef``
+     - Sign-off's own extraction of the layout in ``signoff_02``, one file for each corner. ASAP7
+       has one set of extraction rules, so the two files are equal.
    * - Timing models
      - ``scrubbird_ss.lib``, ``scrubbird_ff.lib``
+     - One session for each corner, with that corner's Liberty and sign-off's parasitics of that
+       corner, from the functional constraints without the port drivers.
    * - Constraints
      - ``scrubbird_func.sdc``, ``scrubbird_shift.sdc``
+     - The constraints of each mode as sign-off read them, written out as plain SDC with the port
+       budgets' reference resolved on the signed-off layout (see below).
    * - Pin order
      - ``scrubbird.pins``
+     - Each pin's edge, layer and centre, in order along each edge, from the final DEF.
 
-The timing models are written one corner per session from an SDC without the driving-cell lines,
-so that each carries its own corner's clock-to-output times. The SRAM has a typical view only, so
-figures that depend on the SRAM timing are estimates.
+The timing models leave out the port drivers, because the die's own cells drive the pins. The
+constraints keep the driver that sign-off timed the inputs behind (``BUFx2_ASAP7_75t_R``), so
+that the netlist, SPEF and SDC reproduce sign-off's figures.
 
 Placement in the die
 --------------------
 
-The macro's supply pins are on M9, and signals use M1 to M7. The parent link and the fronthaul
-output sit on the north edge, child A on the west, child B on the east, and the local port,
-detector, fronthaul input, APB, clock, reset and scan ports on the south edge. The fronthaul input
-and output halves stand at the same x, so the chip's sample bus runs straight through.
+The parent link and the fronthaul output sit on the north edge, child A on the west, child B on
+the east, and the local port, detector, fronthaul input, APB, clock, reset and scan ports on the
+south edge. The fronthaul input and output halves stand at the same x, so the chip's sample bus
+runs straight through. ``clk`` is in the middle of the south edge (x = 138.896 um, M7) and
+``apb_pclk`` near its west end (x = 9.948 um, M5).
 
-The block's own static IR drop is part of the die's 3% budget. Since the drops of the levels add,
-the die's grid must keep its own share below 3% less the block's figure in the sign-off report.
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+   * - North
+     - 1,079
+     - M5 (540), M7 (539)
+   * - South
+     - 1,198
+     - M5 (600), M7 (598)
+   * - West
+     - 566
+     - M4 (284), M6 (282)
+   * - East
+     - 566
+     - M4 (284), M6 (282)
+
+Signals use M1 to M7. The supply pins ``VDD`` and ``VSS`` are straps on M9 across the whole
+block (12 and 13 shapes), and M8 and M9 carry only the block's supply mesh.
 
 Clocks and timing
 -----------------
 
-``clk`` runs at 889 ps and ``apb_pclk`` at 10 ns, with no phase relation. Port budgets count from
-the mean clock arrival at the port registers, so the block's insertion delay cancels at the die
-level when the neighbour's registers are balanced to the same mean. The budgets are 445 ps on the
-child and parent links, 355 ps on the local port and detector, 400 ps on the fronthaul crossing
-and 4 ns on APB.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period, ``func``
+     - Period, ``shift``
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 889 ps
+     - 10 ns
+     - core, SRAMs, fronthaul, scan chains 0 to 15
+   * - ``apb_pclk``
+     - ``apb_pclk``
+     - 10 ns
+     - 10 ns
+     - APB registers, scan chain 16
+
+The clocks are asynchronous. Uncertainty is 27 ps for setup and 8 ps for hold, and every cell
+and net is derated by 5% early and late, the SRAM by 10% because it has a typical view only.
+Paths between the clocks are bounded by one core period with ``set_max_delay
+-ignore_clock_latency`` and have no hold check.
+
+Port budgets count from the mean clock arrival at the block's registers, so the block's insertion
+delay cancels at the die level when the neighbour's registers are balanced to the same mean. The
+budgets in ``func`` are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+   * - Parent link (``par_*``), child links (``cha_*``, ``chb_*``)
+     - 445 ps
+   * - Local port and detector (``loc_in_*``, ``det_out_*``)
+     - 355 ps
+   * - Fronthaul crossing (``fh_*``)
+     - 400 ps
+   * - APB (``apb_*``)
+     - 4 ns
+   * - Scan ports of chains 0 to 15 and ``scan_en``, on ``clk``
+     - 355.6 ps (40% of the period)
+   * - Scan ports of chain 16, on ``apb_pclk``
+     - 4 ns
+
+In ``shift`` every port has 4 ns. ``rst_n``, ``apb_presetn`` and ``test_mode`` have no budget.
+Their paths are bounded by 889 ps with ``set_max_delay -ignore_clock_latency`` instead.
+
+Reference registers
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off finds the mean anew at each corner. The hand-off SDC names one register clock pin per
+clock as ``-reference_pin``, the one nearest the mean at SS and FF together, measured on
+sign-off's parasitics of both corners in one session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Reference pin
+     - Mean, SS
+     - Pin from mean, SS
+     - Mean, FF
+     - Pin from mean, FF
+   * - ``clk``
+     - ``u_child_b.u_queue.payloads[4][172]$_DFFE_PP_/CLK``
+     - 278.721 ps
+     - 0.005 ps early
+     - 172.814 ps
+     - 0.019 ps early
+   * - ``apb_pclk``
+     - ``u_apb.offer[6]$_DFFE_PP_/CLK``
+     - 87.401 ps
+     - 0.021 ps early
+     - 48.800 ps
+     - 0.012 ps late
+
+The reference pin serves the block's own netlist, SPEF and SDC. At the die level the
+neighbour's port registers are balanced to the same mean, which is 279 ps after the edge at
+``clk`` at SS and 173 ps at FF. With the Liberty model the tree's latency is inside the arcs
+(the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` and ``apb_pclk``, and
+the clock-to-output, setup and hold arcs from the clock pins), so the die constrains the ports
+against the clock at the block's pins and needs no reference pin.
+
+The models hold the block's 5% derates in their setup and hold arcs and none in their
+clock-to-output arcs. The die's own cell derates therefore apply to a model as to any cell, and
+need no ``-cell_check`` derate on it. The read-back below compares them in that way.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Domain
+     - Asserts
+     - Releases
+   * - ``rst_n`` (active low)
+     - core, on ``clk``
+     - at once, asynchronously
+     - at the second rising edge of ``clk`` after the pin rises
+   * - ``apb_presetn`` (active low)
+     - APB, on ``apb_pclk``
+     - at once, asynchronously
+     - at the second rising edge of ``apb_pclk`` after the pin rises
+
+Each pin drives a two-flop synchronizer (``reset_sync``), whose output is the synchronous reset
+of its domain. ``test_mode`` bypasses both synchronizers, so that each domain's reset follows its
+pin.
+
+A core reset flushes the pipeline, the banks, the operand queues and the skid buffers, drops both
+link levels and every valid output except ``fh_out_valid``, and clears the core's status bits and
+counters. The fronthaul crossing runs on through it. When it ends, the core reloads its
+configuration from ``CONFIG`` through the handshake of ``config_sync`` (two synchronizer stages in
+each domain, over 20 core cycles), and only then accepts transfers. A child flit at the pins at
+the first or second rising edge of ``clk`` after ``rst_n`` rises is ignored, and from the third on
+it is dropped and counted while the link is down.
+
+An APB reset returns ``CONFIG`` to its default and holds ``apb_pready`` low. ``apb_pready`` is
+low at the first three rising edges of ``apb_pclk`` after ``apb_presetn`` rises and high from the
+fourth. The core keeps running on its copy meanwhile.
+
+Scan
+----
+
+The block has 17 scan chains of ``SDFH`` flops, 24,323 flops in all, shifted at 100 MHz in the
+``shift`` mode. Chains 0 to 15 run on ``clk`` and chain 16 on ``apb_pclk``, and no chain mixes
+clocks. The flop has only an inverted output, so a chain inverts where it holds an odd number of
+flops. The lengths were traced on the final netlist of ``signoff_02``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+     - ``scan_out`` against ``scan_in``
+   * - 0, 2, 4, 6, 8, 10, 12
+     - ``clk``
+     - 1,511 each
+     - inverted
+   * - 1, 3, 5, 7, 9, 11, 13, 14, 15
+     - ``clk``
+     - 1,512 each
+     - not inverted
+   * - 16
+     - ``apb_pclk``
+     - 138
+     - not inverted
+
+The ports are ``scan_in[16:0]``, ``scan_out[16:0]``, ``scan_en`` and ``test_mode``. ``scan_en``
+high selects the scan inputs and also opens every clock gate. ``test_mode`` is set before the
+clocks start, holds for the whole test and bypasses the reset synchronizers. A full shift takes
+1,512 cycles of 10 ns.
 
 Links between dies
 ------------------
 
 The link levels ``*_sender_up`` and ``*_receiver_up`` must be wired between the dies with the
-flits and credits. A sender of another design may be used below this block if it keeps the link
-minimum latency: the first flit of a batch must reach this block's pins no earlier than seven
-cycles after the credit that granted it.
+flits and credits. A link is up while both levels are high, and credits are granted and counted
+only while it is up (:doc:`design_review`, finding S1).
+
+The receiver returns a bank's credit while up to nine reads of the batch are still ahead of it,
+which is what sustains one flit per cycle (finding S2). It can do so only because every sender
+keeps the link's minimum latency: if the receiver's credit is high at the pins in cycle t, the
+first flit of the batch that it grants reaches the receiver's pins in cycle t + 7 or later. Our
+own uplink meets this by construction, and :doc:`spec` (Link latency) counts the seven cycles. A
+sender of another design may be used below this block only if it keeps the same minimum.
 
 Configuring the tree
 --------------------
@@ -86,3 +286,572 @@ may end in any order, because credits are granted only while both ends of a link
 A header mismatch (``STATUS.header_mismatch``, ``MISMATCH_COUNT``) shows that the slots of a child
 and the local stream no longer carry the same record. Dropped flits (``DROP_COUNT``) show a sender
 that started a batch without a credit.
+
+Power and IR drop
+-----------------
+
+Power was computed by ``signoff_02`` at the typical corner over the steady part of the bench's
+workload run (``test=workload``, 498.7 to 1,864.2 ns), in which the block sustains one flit per
+cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Power (mW)
+   * - Clock network
+     - 13.5
+   * - Sequential cells
+     - 33.6
+   * - Combinational cells
+     - 16.1
+   * - SRAMs (four)
+     - 25.1
+   * - Total
+     - 88.2
+
+Leakage, which is part of the groups above, is 0.59 mW at TT. The activity comes from a
+simulation without cell delays, so glitch power is left out. The SRAM's share rests on its
+typical Liberty and is an estimate.
+
+Static IR drop in ``signoff_02`` is 1.12% (7.8 mV) on VDD, at a repair buffer near child B's
+banks, and 0.94% (6.6 mV) on VSS, at child B's bank 0. It was computed with the supply fed
+ideally at all M9 pin shapes and 3 mW for each SRAM. The drops of the block and the die add, so
+the die's grid must keep its own share at the block's pins under 1.88% on VDD and 2.06% on VSS to
+hold the specification's 3% per rail.
+
+Pin order file
+--------------
+
+``scrubbird.pins`` starts with one comment line. Every other line holds one pin: its edge
+(``north``, ``south``, ``west`` or ``east``), its layer, the x and y of its centre in um from the
+block's lower left corner, and its name. The edges come in that order, north and south pins from
+west to east and west and east pins from south to north. For example::
+
+    north M5      2.316   173.514 par_dn_flit[0]
+    south M7    138.896     0.128 clk
+
+``VDD`` and ``VSS`` are listed under the edge nearest their first M9 shape, which means nothing
+for a strap across the block.
+
+Read-back of the views
+----------------------
+
+``make views-check`` reads the views as an integrator would, and ``make views-check-bad`` shows
+its pin check failing on a damaged copy of the pin order file. A part that cannot run (a missing
+file, an unread line, an empty report) fails. The figures below come from ``make views-check``
+on the views of the ``signoff_02`` layout.
+
+Timing against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each mode and corner is timed in a new OpenSTA session from ``scrubbird.v``, the corner's SPEF,
+the mode's SDC, the kit's Liberty of the corner and the SRAM's. The target fails where a worst
+slack differs from sign-off's figure by more than 2 ps, or where TNS is not 0. The reference
+registers of sign-off and of the hand-off SDC agree at the mean within hundredths of a
+picosecond, but their early and late arrivals differ by some tenths, and the port paths move by as
+much. 2 ps covers that with room.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Sign-off
+     - Hold (ps)
+     - Sign-off
+     - TNS
+   * - ``func``
+     - SS
+     - 38.91
+     - 38.91
+     - 18.34
+     - 17.98
+     - 0
+   * - ``func``
+     - FF
+     - 222.06
+     - 221.96
+     - 7.30
+     - 7.24
+     - 0
+   * - ``shift``
+     - SS
+     - 153.88
+     - 153.51
+     - 18.34
+     - 17.98
+     - 0
+   * - ``shift``
+     - FF
+     - 460.21
+     - 460.11
+     - 7.30
+     - 7.24
+     - 0
+   * - ``shift``, kit's Liberty as shipped
+     - SS
+     - 153.88
+     - 153.51
+     - 36.04
+     - 17.98
+     - 0
+   * - ``shift``, kit's Liberty as shipped
+     - FF
+     - 460.21
+     - 460.11
+     - 7.59
+     - 7.24
+     - 0
+
+Note that the kit's clock gates (``ICGx*``) pass the clock only "when ENA or SE", and OpenSTA
+passes no rising edge through a gate whose SE is held at 1, as ``scan_en`` is in ``shift``. With
+the kit's files as they ship, the registers behind every clock gate go untimed in that mode, and
+hold at SS reads 18 ps better than sign-off. The held ``shift`` rows therefore read a run-time
+copy of the kit's sequential Liberty whose gate arcs are unconditional
+(``scripts/clock_gate_arcs.sed``), and an integrator who times the netlist in ``shift`` must do
+the same. The ``func`` rows read the kit's files unchanged.
+
+Liberty models against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each port group is timed at both corners on the flat netlist with sign-off's parasitics and on
+the Liberty model in a top of its own, under the same constraints: the clocks at their ports, the
+functional case analysis, 4 fF loads, the 5% derates, no driver and every budget at zero against
+the clock edge at its port. Clock-to-output is the arrival at the pin after the edge at the clock
+pin. Setup and hold are the times that the pin needs before and after that edge. A model may err
+on the safe side, and the target fails where one is optimistic by more than 2 ps or lacks an arc.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 9 9 8 9 9 8
+
+   * - Group
+     - Arc
+     - Model, SS
+     - Flat, SS
+     - Difference
+     - Model, FF
+     - Flat, FF
+     - Difference
+   * - ``par_up_*``
+     - clock to output, latest
+     - 545.70
+     - 545.69
+     - +0.01
+     - 289.75
+     - 289.75
+     - +0.00
+   * - ``par_up_*``
+     - clock to output, earliest
+     - 367.43
+     - 367.47
+     - -0.04
+     - 206.86
+     - 206.89
+     - -0.03
+   * - ``par_dn_ready``
+     - clock to output, latest
+     - 472.75
+     - 472.86
+     - -0.11
+     - 276.70
+     - 276.60
+     - +0.10
+   * - ``par_dn_ready``
+     - clock to output, earliest
+     - 400.94
+     - 401.19
+     - -0.25
+     - 240.77
+     - 240.96
+     - -0.19
+   * - ``cha_dn_*``
+     - clock to output, latest
+     - 542.02
+     - 541.97
+     - +0.05
+     - 306.42
+     - 306.27
+     - +0.15
+   * - ``cha_dn_*``
+     - clock to output, earliest
+     - 378.44
+     - 378.87
+     - -0.43
+     - 227.32
+     - 227.55
+     - -0.23
+   * - ``chb_dn_*``
+     - clock to output, latest
+     - 562.03
+     - 562.10
+     - -0.07
+     - 316.26
+     - 316.25
+     - +0.01
+   * - ``chb_dn_*``
+     - clock to output, earliest
+     - 355.82
+     - 356.13
+     - -0.31
+     - 213.13
+     - 213.29
+     - -0.16
+   * - ``cha_up_*``, ``chb_up_*``
+     - clock to output, latest
+     - 499.75
+     - 499.53
+     - +0.22
+     - 284.50
+     - 284.27
+     - +0.23
+   * - ``cha_up_*``, ``chb_up_*``
+     - clock to output, earliest
+     - 399.74
+     - 400.00
+     - -0.26
+     - 237.92
+     - 238.12
+     - -0.20
+   * - ``det_out_*``
+     - clock to output, latest
+     - 600.24
+     - 599.87
+     - +0.37
+     - 331.80
+     - 331.79
+     - +0.01
+   * - ``det_out_*``
+     - clock to output, earliest
+     - 362.12
+     - 362.28
+     - -0.16
+     - 216.09
+     - 216.19
+     - -0.10
+   * - ``fh_out_*``
+     - clock to output, latest
+     - 571.26
+     - 571.11
+     - +0.15
+     - 311.44
+     - 311.27
+     - +0.17
+   * - ``fh_out_*``
+     - clock to output, earliest
+     - 365.54
+     - 365.80
+     - -0.26
+     - 211.93
+     - 212.06
+     - -0.13
+   * - ``loc_in_ready``
+     - clock to output, latest
+     - 561.38
+     - 561.40
+     - -0.02
+     - 310.80
+     - 310.67
+     - +0.13
+   * - ``loc_in_ready``
+     - clock to output, earliest
+     - 469.35
+     - 469.80
+     - -0.45
+     - 269.34
+     - 269.58
+     - -0.24
+   * - ``apb_*``
+     - clock to output, latest
+     - 261.52
+     - 261.08
+     - +0.44
+     - 130.11
+     - 130.02
+     - +0.09
+   * - ``apb_*``
+     - clock to output, earliest
+     - 180.83
+     - 180.86
+     - -0.03
+     - 97.55
+     - 97.57
+     - -0.02
+   * - ``scan_out[0:15]``
+     - clock to output, latest
+     - 535.66
+     - 535.98
+     - -0.32
+     - 334.72
+     - 334.70
+     - +0.02
+   * - ``scan_out[0:15]``
+     - clock to output, earliest
+     - 380.20
+     - 380.40
+     - -0.20
+     - 225.92
+     - 226.11
+     - -0.19
+   * - ``scan_out[16]``
+     - clock to output, latest
+     - 202.31
+     - 202.21
+     - +0.10
+     - 111.41
+     - 111.36
+     - +0.05
+   * - ``scan_out[16]``
+     - clock to output, earliest
+     - 169.03
+     - 169.05
+     - -0.02
+     - 96.46
+     - 96.51
+     - -0.05
+   * - ``par_dn_*``
+     - setup to clk
+     - 19.43
+     - 19.39
+     - +0.04
+     - -12.02
+     - -12.01
+     - -0.01
+   * - ``par_dn_*``
+     - hold to clk
+     - 244.02
+     - 244.08
+     - -0.06
+     - 151.62
+     - 151.60
+     - +0.02
+   * - ``par_up_*``
+     - setup to clk
+     - -95.43
+     - -95.56
+     - +0.13
+     - -84.01
+     - -84.05
+     - +0.04
+   * - ``par_up_*``
+     - hold to clk
+     - 198.11
+     - 198.22
+     - -0.11
+     - 140.31
+     - 140.31
+     - +0.00
+   * - ``cha_up_*``
+     - setup to clk
+     - -23.46
+     - -23.55
+     - +0.09
+     - -54.87
+     - -54.92
+     - +0.05
+   * - ``cha_up_*``
+     - hold to clk
+     - 209.12
+     - 209.23
+     - -0.11
+     - 144.89
+     - 144.92
+     - -0.03
+   * - ``chb_up_*``
+     - setup to clk
+     - -20.05
+     - -20.19
+     - +0.14
+     - -55.06
+     - -55.08
+     - +0.02
+   * - ``chb_up_*``
+     - hold to clk
+     - 212.17
+     - 212.30
+     - -0.13
+     - 143.49
+     - 143.48
+     - +0.01
+   * - ``cha_dn_*``, ``chb_dn_*``, ``det_out_*``
+     - setup to clk
+     - 115.23
+     - 108.28
+     - +6.95
+     - 47.28
+     - 46.94
+     - +0.34
+   * - ``cha_dn_*``, ``chb_dn_*``, ``det_out_*``
+     - hold to clk
+     - 207.84
+     - 207.77
+     - +0.07
+     - 138.18
+     - 138.19
+     - -0.01
+   * - ``loc_in_*``
+     - setup to clk
+     - 169.50
+     - 169.42
+     - +0.08
+     - 57.07
+     - 57.07
+     - +0.00
+   * - ``loc_in_*``
+     - hold to clk
+     - 227.83
+     - 227.94
+     - -0.11
+     - 143.53
+     - 143.61
+     - -0.08
+   * - ``fh_in_*``
+     - setup to clk
+     - 53.70
+     - 53.58
+     - +0.12
+     - 3.71
+     - 3.59
+     - +0.12
+   * - ``fh_in_*``
+     - hold to clk
+     - 228.10
+     - 228.16
+     - -0.06
+     - 148.50
+     - 148.52
+     - -0.02
+   * - ``apb_*``
+     - setup to apb_pclk
+     - 558.76
+     - 558.20
+     - +0.56
+     - 262.20
+     - 261.95
+     - +0.25
+   * - ``apb_*``
+     - hold to apb_pclk
+     - -3.19
+     - -3.36
+     - +0.17
+     - 10.65
+     - 10.63
+     - +0.02
+   * - ``scan_in[0:15]``
+     - setup to clk
+     - -67.77
+     - -67.85
+     - +0.08
+     - -65.21
+     - -65.23
+     - +0.02
+   * - ``scan_in[0:15]``
+     - hold to clk
+     - 239.39
+     - 239.54
+     - -0.15
+     - 144.76
+     - 144.76
+     - +0.00
+   * - ``scan_in[16]``
+     - setup to apb_pclk
+     - 39.35
+     - 39.37
+     - -0.02
+     - 12.32
+     - 12.32
+     - +0.00
+   * - ``scan_in[16]``
+     - hold to apb_pclk
+     - 5.92
+     - 5.89
+     - +0.03
+     - 13.71
+     - 13.71
+     - +0.00
+   * - ``rst_n``
+     - setup to clk
+     - -238.72
+     - -238.77
+     - +0.05
+     - -153.03
+     - -153.09
+     - +0.06
+   * - ``rst_n``
+     - hold to clk
+     - none
+     - none
+     - -
+     - none
+     - none
+     - -
+   * - ``apb_presetn``
+     - setup to apb_pclk
+     - -30.89
+     - -30.86
+     - -0.03
+     - -22.90
+     - -22.91
+     - +0.01
+   * - ``apb_presetn``
+     - hold to apb_pclk
+     - none
+     - none
+     - -
+     - none
+     - none
+     - -
+
+All values are in ps. Every row but one agrees within 0.6 ps. The model of the downstream readies
+(``cha_dn_ready``, ``chb_dn_ready``, ``det_out_ready``) asks 7 ps more setup at SS than the flat
+layout does, and at FF it agrees. That errs on the safe side,
+and we have not isolated its cause. The resets have no hold row, since their hold is false in the
+constraints and the models leave it out.
+
+Abstract
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - In ``scrubbird.lef``
+   * - Macro
+     - ``scrubbird``, class ``BLOCK``, 277.776 x 173.61 um
+   * - Pins
+     - 3,411: 3,409 signal pins (1,714 inputs, 1,695 outputs) and 2 supply pins
+   * - Signal pin layers
+     - M4 (568), M5 (1,140), M6 (564), M7 (1,137)
+   * - Supply pins
+     - ``VDD`` (power, 12 shapes on M9), ``VSS`` (ground, 13 shapes on M9)
+   * - Obstructions
+     - M1 to M9 and the threshold layers LVTN, LVTP, RVTN and RVTP, each over the whole outline
+
+The obstruction on M8 and M9 covers the supply straps too, so the die routes nothing across the
+block and joins its supply only at the M9 pin shapes. That connection has not been tried in a die.
+
+Pin views
+~~~~~~~~~
+
+The pin order file, the LEF and the final DEF hold the same 3,411 pins. Each of the 3,409 signal
+pins has the same edge and layer in all three, its centre within 1 nm, and the same place in
+order along its edge. ``VDD`` and ``VSS`` are checked for their layer only. On the damaged copy of
+the pin order file (two north pins swapped, ``loc_in_valid`` on M4, ``chb_up_valid`` on the west
+edge) the check reports eight faults and fails, as ``make views-check-bad`` requires.
+
+Limits of the views
+-------------------
+
+* The SRAM has a typical timing view only, and an abstract without layout. Paths into and out of
+  it, the SRAM's power, and DRC and LVS over it are estimates. Sign-off derates it by 10%, and DRC
+  and LVS take it as its LEF pins.
+* The DRC deck of sign-off covered 101 of the die's 504 windows. The kit has no antenna rules, so
+  antennas are unchecked, and no LVS deck, so sign-off traced the metal to the cells' pins without
+  extracting devices.
+* The timing models are written in ``func`` only. The ``shift`` mode is timed on the netlist, the
+  SPEF and ``scrubbird_shift.sdc``, with the clock gates' arcs made unconditional as above.
+* The models leave out exceptions with ``-through`` or ``-to``. In our constraints those bound only
+  the paths between the two clocks, which have no arc at the ports.
+* IR drop is static, with the supply fed ideally at all M9 pins.
