@@ -11,7 +11,10 @@ is that of the cells and taps, without the 6,224 um2 of the four SRAMs.
 
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by the sign-off
 command (``signoff run signoff/scrubbird.toml --record``). Its ``record`` check holds later runs
-to them.
+to them. The three skid peak figures were added by a partial run with ``--record`` after the
+bench run ``test=skid_phases`` was added. DRC counts the judged rules on the windows that the
+sign-off command samples (101 of 504), and figures that rest on the SRAM's typical timing view
+or its abstract are estimates, as each record says.
 
 .. list-table::
    :header-rows: 1
@@ -74,6 +77,14 @@ to them.
      - 14,991
    * - `signoff_02 <signoff_02.rst>`_
      - routed, whole sign-off run, SIGNOFF PASS
+     - +38.9
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 14,662
+   * - `signoff_03 <signoff_03.rst>`_
+     - ``make signoff`` from a clean checkout of ``b86b265``, SIGNOFF PASS
      - +38.9
      - 0
      - +7.2 (FF)
