@@ -7,8 +7,10 @@ a clock of its own. These notes are for the die integrator and for the software 
 the tree. The ports and registers are specified in :doc:`interface`, and the architecture in
 :doc:`spec`.
 
-Every figure below comes from the layout that the whole sign-off run ``signoff_02`` passed (its
-record is ``runs/signoff_02.rst``), or from ``make views-check`` on the views of that layout.
+Every figure below comes from the release run ``release_1_0`` (``runs/release_1_0.rst``), a clean
+``make signoff`` of the release commit: from its whole sign-off run, or from ``make views-check``
+on the views that the same command wrote. The layout is the one that ``signoff_02`` and
+``signoff_03`` also passed, with equal figures.
 
 Hand-off views
 --------------
@@ -28,8 +30,7 @@ order.
      - How it is made
    * - Layout
      - ``scrubbird.gds``
-     - The flow's final GDS with the pins drawn as metal, as sign-off checked it. It differs from
-       the copy that ``signoff_02`` read only in the GDS time stamps.
+     - The flow's final GDS with the pins drawn as metal, as sign-off checked it.
    * - Abstract
      - ``scrubbird.lef``
      - Written from the final database, with every layer in use blocked over the whole outline.
@@ -38,7 +39,7 @@ order.
      - The final netlist without taps, fillers and decaps.
    * - Parasitics
      - ``scrubbird_ss.spef``, ``scrubbird_ff.spef``
-     - Sign-off's own extraction of the layout in ``signoff_02``, one file for each corner. ASAP7
+     - Sign-off's own extraction of the layout in ``release_1_0``, one file for each corner. ASAP7
        has one set of extraction rules, so the two files are equal.
    * - Timing models
      - ``scrubbird_ss.lib``, ``scrubbird_ff.lib``
@@ -220,7 +221,7 @@ Scan
 The block has 17 scan chains of ``SDFH`` flops, 24,323 flops in all, shifted at 100 MHz in the
 ``shift`` mode. Chains 0 to 15 run on ``clk`` and chain 16 on ``apb_pclk``, and no chain mixes
 clocks. The flop has only an inverted output, so a chain inverts where it holds an odd number of
-flops. The lengths were traced on the final netlist of ``signoff_02``:
+flops. The lengths were traced on the final netlist of ``release_1_0``:
 
 .. list-table::
    :header-rows: 1
@@ -290,7 +291,7 @@ that started a batch without a credit.
 Power and IR drop
 -----------------
 
-Power was computed by ``signoff_02`` at the typical corner over the steady part of the bench's
+Power was computed by ``release_1_0`` at the typical corner over the steady part of the bench's
 workload run (``test=workload``, 498.7 to 1,864.2 ns), in which the block sustains one flit per
 cycle:
 
@@ -314,7 +315,7 @@ Leakage, which is part of the groups above, is 0.59 mW at TT. The activity comes
 simulation without cell delays, so glitch power is left out. The SRAM's share rests on its
 typical Liberty and is an estimate.
 
-Static IR drop in ``signoff_02`` is 1.12% (7.8 mV) on VDD, at a repair buffer near child B's
+Static IR drop in ``release_1_0`` is 1.12% (7.8 mV) on VDD, at a repair buffer near child B's
 banks, and 0.94% (6.6 mV) on VSS, at child B's bank 0. It was computed with the supply fed
 ideally at all M9 pin shapes and 3 mW for each SRAM. The drops of the block and the die add, so
 the die's grid must keep its own share at the block's pins under 1.88% on VDD and 2.06% on VSS to
@@ -340,7 +341,7 @@ Read-back of the views
 ``make views-check`` reads the views as an integrator would, and ``make views-check-bad`` shows
 its pin check failing on a damaged copy of the pin order file. A part that cannot run (a missing
 file, an unread line, an empty report) fails. The figures below come from ``make views-check``
-on the views of the ``signoff_02`` layout.
+on the views of ``release_1_0``.
 
 Timing against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -398,7 +398,7 @@ the limit plus P + 2, that is D - 1.
      - 0
      - 5, 5, 5
 
-These figures come from ``make check-skid`` (run signoff_03 and later). A root at D = 6 under an
+These figures come from ``make check-skid`` in the run release_1_0. A root at D = 6 under an
 exact rule would have a limit of one and the same peak of six, so it would have sustained one
 flit per cycle. Under the frozen rule, D = 6 admits flits only into empty buffers and runs well
 below full rate. We keep D = 7, which lies within the requirements' 4 to 8 and was frozen with the
@@ -649,9 +649,9 @@ Mutants
 ~~~~~~~
 
 The sign-off mutant check draws 30 mutants over the whole RTL and 20 more in control logic. The
-bench catches 28 of the 30 and all 20. The two survivors change nothing at the ports under any
-input sequence that the interface allows. The table gives the reasoning for each, and for a third
-mutant the check that catches it.
+bench catches 28 of the 30 and all 20 (runs signoff_03 and release_1_0). The two survivors change
+nothing at the ports under any input sequence that the interface allows. The table gives the
+reasoning for each, and for a third mutant the check that catches it.
 
 .. list-table::
    :header-rows: 1

@@ -91,3 +91,12 @@ or its abstract are estimates, as each record says.
      - 0
      - 0
      - 14,662
+   * - `release_1_0 <release_1_0.rst>`_
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of ``ab93b8e`` (tag
+       ``v1.0``), SIGNOFF PASS with the release bars
+     - +38.9
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 14,662
