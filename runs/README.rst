@@ -14,7 +14,8 @@ command (``signoff run signoff/scrubbird.toml --record``). Its ``record`` check 
 to them. The three skid peak figures were added by a partial run with ``--record`` after the
 bench run ``test=skid_phases`` was added. DRC counts the judged rules on the windows that the
 sign-off command samples (101 of 504), and figures that rest on the SRAM's typical timing view
-or its abstract are estimates, as each record says.
+or its abstract are estimates, as each record says. The record `area_01 <area_01.rst>`_ is no
+layout run and has no row. It splits the cells and the workload power of release_1_0 by module.
 
 .. list-table::
    :header-rows: 1
