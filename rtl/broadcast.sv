@@ -3,7 +3,7 @@
 // root the sum register takes the place of R2 as the source. Each skid buffer's output register
 // is the third stage, at its own edge; a disabled child's buffer receives nothing.
 module broadcast #(
-  parameter int SKID_DEPTH = 7
+  parameter int SKID_DEPTH = 6
 ) (
   input  logic                              clk,
   input  logic                              reset,

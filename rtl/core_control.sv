@@ -5,7 +5,7 @@
 // which is popped into the operand stage a cycle later. Sticky bits and saturating counters
 // live here, and an event in the cycle of a clear wins.
 module core_control #(
-  parameter int SKID_DEPTH = 7
+  parameter int SKID_DEPTH = 6
 ) (
   input  logic                              clk,
   input  logic                              reset,
@@ -50,10 +50,10 @@ module core_control #(
   localparam logic [1:0] ROLE_LEAF = 2'd0;
   localparam logic [1:0] ROLE_ROOT = 2'd2;
   localparam int COUNT_WIDTH = $clog2(SKID_DEPTH + 1);
-  // Flits that can still arrive after the decision: the stages before the skid buffer, the
-  // flit at the port, the admitted flit, and one for the occupancy register's own delay.
-  localparam logic [COUNT_WIDTH-1:0] ROOT_LIMIT = COUNT_WIDTH'(SKID_DEPTH - 6);
-  localparam logic [COUNT_WIDTH-1:0] PARENT_LIMIT = COUNT_WIDTH'(SKID_DEPTH - 5);
+  // A decision leaves room for P + 2 flits: the P stage flits (3 at the root, 2 from the
+  // downlink), the flit at the port and the admitted flit. Its occupancy counts all others.
+  localparam logic [COUNT_WIDTH-1:0] ROOT_LIMIT = COUNT_WIDTH'(SKID_DEPTH - 5);
+  localparam logic [COUNT_WIDTH-1:0] PARENT_LIMIT = COUNT_WIDTH'(SKID_DEPTH - 4);
 
   logic        has_children;
   logic        transfer;

@@ -62,7 +62,7 @@ module scrubbird (
   output logic [16:0]  scan_out
 );
 
-  localparam int SKID_DEPTH = 7;
+  localparam int SKID_DEPTH = 6;
   localparam int OCCUPANCY_WIDTH = $clog2(SKID_DEPTH + 1);
 
   logic                       core_reset;

@@ -4,7 +4,7 @@
 // flit that finds the store empty is also taken straight into the output register, which then
 // steps the read pointer past it. The downstream ready selects each next state through one mux.
 module skid_buffer #(
-  parameter int DEPTH = 7
+  parameter int DEPTH = 6
 ) (
   input  logic                         clk,
   input  logic                         reset,
