@@ -132,8 +132,10 @@ check-targets-bad:
 	@echo "targets: the SLVT share over the limit caught: PASS"
 
 # skid buffer depth
-# The root's skid_phases run at the frozen depth of 7 and, in a bench-only build whose two
-# depth parameters are overridden, at 6. Each run asserts a bound of one below the depth.
+# The root's skid_phases run at the design's depth of 6 and, in a bench-only build whose two
+# depth parameters are overridden, at 5, where the root's limit is 0. The bench asserts a bound
+# one below its skid_depth plusarg, so each run passes its depth plus one to be held to a bound
+# of its depth. The build at 5 also gives the root's rate with the downstream ports ready.
 SKID_DIR := $(CHECKS_DIR)/skid
 BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 
@@ -141,25 +143,35 @@ BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open(
 bench_run = $(call sim_run,$(1),$(SRAM_MODEL) $(RTL_FILES) $(BENCH_FILES) $(2),,$(X_RTL_LIBRARY),) \
   +period_ns=0.889 $(3) > $(4) 2>&1
 
-# $(call skid_result,DEPTH,LOG): the peaks, and PASS only for a passing run with all three
-skid_result = status=$$?; peaks=$$(grep "^FIGURE skid_peak_" $(2) | awk '{printf " %s %s,", substr($$2, 11), $$3}'); \
-  if test $$status -eq 0 && test "$$(tail -1 $(2))" = "BENCH PASS" && test $$(grep -c "^FIGURE skid_peak_" $(2)) -eq 3; \
-  then echo "skid depth $(1): peak$${peaks} bound $$(($(1) - 1)): PASS"; \
-  else grep -m 3 "Error\|error\|BENCH FAIL" $(2); echo "skid depth $(1): peak$${peaks} exit status $$status: FAIL"; false; fi
+# $(call skid_result,DEPTH,BOUND,LOG): the peaks, and PASS only for a passing run with all three
+skid_result = status=$$?; peaks=$$(grep "^FIGURE skid_peak_" $(3) | awk '{printf " %s %s,", substr($$2, 11), $$3}'); \
+  if test $$status -eq 0 && test "$$(tail -1 $(3))" = "BENCH PASS" && test $$(grep -c "^FIGURE skid_peak_" $(3)) -eq 3; \
+  then echo "skid depth $(1): peak$${peaks} bound $(2): PASS"; \
+  else grep -m 3 "Error\|error\|BENCH FAIL" $(3); echo "skid depth $(1): peak$${peaks} exit status $$status: FAIL"; false; fi
+
+# The root run at a depth of 5 must fail on its throughput alone, and its rate is printed.
+ROOT_RATE := root, detector output with the downstream ports ready
+root_rate = rate=$$(grep -m 1 "^$(ROOT_RATE): " $(2) | sed 's/^$(ROOT_RATE): //'); \
+  if test -n "$$rate" && test $$(grep -c "^BENCH ERROR" $(2)) -eq 1 && grep -q "^BENCH ERROR $(ROOT_RATE): .* below" $(2); \
+  then echo "skid depth $(1): root $$rate, below full rate: PASS"; \
+  else grep -m 3 "Error\|error\|BENCH" $(2); echo "skid depth $(1): root rate $${rate:-missing}: FAIL"; false; fi
 
 check-skid:
 	@rm -rf $(SKID_DIR)
 	@mkdir -p $(SKID_DIR)
-	@$(call bench_run,scrubbird_tb,,+test=skid_phases,$(SKID_DIR)/depth_7.log); $(call skid_result,7,$(SKID_DIR)/depth_7.log)
-	@$(call bench_run,skid_depth_6,tests/cases/skid_depth_6.sv,+test=skid_phases +skid_depth=6,$(SKID_DIR)/depth_6.log); \
-	  $(call skid_result,6,$(SKID_DIR)/depth_6.log)
+	@$(call bench_run,scrubbird_tb,,+test=skid_phases +skid_depth=7,$(SKID_DIR)/depth_6.log); \
+	  $(call skid_result,6,6,$(SKID_DIR)/depth_6.log)
+	@$(call bench_run,skid_depth_5,tests/cases/skid_depth_5.sv,+test=skid_phases +skid_depth=6,$(SKID_DIR)/depth_5.log); \
+	  $(call skid_result,5,5,$(SKID_DIR)/depth_5.log)
+	@$(call bench_run,skid_depth_5,tests/cases/skid_depth_5.sv,+test=root +skid_depth=6,$(SKID_DIR)/depth_5_root.log); \
+	  $(call root_rate,5,$(SKID_DIR)/depth_5_root.log)
 
-# The frozen depth of 7 held to the bound of a depth of 6
+# The design's depth of 6 held to the bound of a depth of 5
 check-skid-bad:
 	@mkdir -p $(SKID_DIR)_bad
-	@! { $(call bench_run,scrubbird_tb,,+test=skid_phases +skid_depth=6,$(SKID_DIR)_bad/depth_7.log); \
-	  $(call skid_result,6,$(SKID_DIR)_bad/depth_7.log); } || { echo "the bound of 5 passed a skid buffer of 7"; exit 1; }
-	@grep -q "skid buffer holds 6 flits, above the bound of 5" $(SKID_DIR)_bad/depth_7.log \
+	@! { $(call bench_run,scrubbird_tb,,+test=skid_phases +skid_depth=6,$(SKID_DIR)_bad/depth_6.log); \
+	  $(call skid_result,6,5,$(SKID_DIR)_bad/depth_6.log); } || { echo "the bound of 5 passed a skid buffer of 6"; exit 1; }
+	@grep -q "skid buffer holds 6 flits, above the bound of 5" $(SKID_DIR)_bad/depth_6.log \
 	  || { echo "the skid bound did not fire"; exit 1; }
 	@echo "skid bound: six flits against a bound of 5 caught: PASS"
 
