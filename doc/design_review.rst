@@ -50,9 +50,9 @@ run that covers it. Findings S1 and S2 come from the second review.
        is decided from the occupancy of cycle 11, which already holds two, so only cycle 11 admits
        a flit and six arrive.
      - high, withdrawn
-     - None needed. The frozen RTL reserves P + 3 entries, so full rate needs D >= P + 4 = 7 at
-       the root, and the seventh entry is margin (:doc:`spec`, Skid buffer depth).
-     - bench run ``test=skid_phases`` at D = 7 (peak 6) and in a bench-only build at D = 6
+     - None needed. The room rule reserves exactly P + 2 entries, so D = 6 sustains full rate at
+       the root and never overflows (:doc:`spec`, Skid buffer depth).
+     - bench run ``test=skid_phases`` at D = 6 (peak 6) and in a bench-only build at D = 5
        (peak 5), ``make check-skid``
    * - R6
      - Software holds ``rst_n`` low for 16 cycles, and the fronthaul valid registers reset with it,
@@ -101,8 +101,8 @@ run that covers it. Findings S1 and S2 come from the second review.
    * - R13
      - D chosen nearest the planned 50,000 cells would always be 8.
      - low
-     - None. D is the requirements' sizing parameter and was frozen at 7, the least depth that
-       sustains full rate under the RTL's room rule, and nothing else is added to reach a size.
+     - None. D is the requirements' sizing parameter and is set at its planned 6, the least depth
+       that sustains full rate under the room rule, and nothing else is added to reach a size.
      - first synthesis count, root-role stall run
    * - S1
      - The parent leaves reset first and grants its two credits while the child is still in reset,

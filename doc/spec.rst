@@ -338,7 +338,7 @@ cycle c counts as a claim), and
 
 * in the leaf and internal roles, the parent link is up and, where the next slot starts a batch, a
   credit is held (a credit spent by a transfer in cycle c is counted as spent),
-* in the root role, every enabled skid buffer has at least six free entries by its registered
+* in the root role, every enabled skid buffer has at least five free entries by its registered
   occupancy.
 
 Skid buffer depth
@@ -349,14 +349,10 @@ it may raise ready only if every enabled skid buffer has room for all flits that
 after the decision. The decision in cycle c reads the occupancy register of cycle c, which counts
 every flit that entered the buffer up to cycle c - 1. Still to come are the P flits in the stages
 between the port and the buffer (the last of them enters the buffer in cycle c), the flit at the
-port in cycle c and the flit that the decision admits in cycle c + 1. That is P + 2 flits.
-
-The RTL reserves one entry more. Ready rises only at an occupancy of at most D - P - 3 (D - 6 at
-the root, D - 5 for ``par_dn``), because its derivation counted the flit entering the buffer in
-cycle c twice, once as a stage and once for the occupancy register's delay. The comment above the
-limits in ``core_control`` still gives that count. A buffer therefore never holds more than
-D - 1 flits. With the downstream ready, one entry holds the flit being sent, so one flit per cycle
-needs D >= P + 4 under this rule, and would need D >= P + 3 under an exact one.
+port in cycle c and the flit that the decision admits in cycle c + 1. That is P + 2 flits, so
+ready rises only at an occupancy of at most D - P - 2, and a buffer never holds more than D flits.
+With the downstream ready, one entry holds the flit being sent, so one flit per cycle needs a
+limit of at least one, that is D >= P + 3.
 
 .. list-table::
    :header-rows: 1
@@ -364,26 +360,27 @@ needs D >= P + 4 under this rule, and would need D >= P + 3 under an exact one.
    * - Source
      - P
      - Flits after the decision
-     - Entries reserved
+     - Ready at an occupancy of at most
      - Depth for full rate
-     - Bound on the occupancy
    * - ``par_dn`` (internal, leaf)
      - 2 (R1, R2)
      - 4
+     - D - 4
      - 5
-     - 6
-     - D - 1
    * - ``loc_in`` (root)
      - 3 (R1, R2, R3)
      - 5
+     - D - 5
      - 6
-     - 7
-     - D - 1
+
+The root sets D = 6 entries per skid buffer, counting the output register. That is the
+requirements' planned size, within their 4 to 8.
 
 The bench run ``test=skid_phases`` settles the count at the root. From an idle engine it sends
 bursts of 24 flits, and the downstream ready of one port, or of all three, falls 0 to 8 cycles
 after the first transfer of a burst and stays low for 20 cycles. The peak of each buffer equals
-the limit plus P + 2, that is D - 1.
+the limit plus P + 2. At D = 5 the root admits a flit only into an empty buffer and runs at half
+rate.
 
 .. list-table::
    :header-rows: 1
@@ -391,23 +388,20 @@ the limit plus P + 2, that is D - 1.
    * - Build
      - Root limit
      - Peak occupancy (A, B, detector)
-   * - D = 7, frozen RTL
+     - Root rate, downstream ports ready
+   * - D = 6, the design
      - 1
      - 6, 6, 6
-   * - D = 6, bench-only build (both depth parameters overridden)
+     - 1.000 flit per cycle
+   * - D = 5, bench-only build (both depth parameters overridden)
      - 0
      - 5, 5, 5
+     - 0.501 flit per cycle
 
-These figures come from ``make check-skid`` in the run release_1_0. A root at D = 6 under an
-exact rule would have a limit of one and the same peak of six, so it would have sustained one
-flit per cycle. Under the frozen rule, D = 6 admits flits only into empty buffers and runs well
-below full rate. We keep D = 7, which lies within the requirements' 4 to 8 and was frozen with the
-RTL, and its seventh entry at the root is margin. Every bench run asserts the bound of D - 1 = 6
-on each buffer, counted at the pins (see Verification below).
-
-The root sets D = 7 entries per skid buffer, counting the output register. The requirements
-accept 4 to 8. The first synthesis count sets the final value within 7 to 8, nearest the planned
-size.
+The design's rate is that of the bench run ``test=root``. The other figures come from
+``make check-skid``, which runs ``test=skid_phases`` on both builds and ``test=root`` on the one at
+D = 5. Every bench run holds each buffer to at most 6 flits, counted at the pins (see Verification
+below).
 
 Header check
 ~~~~~~~~~~~~
@@ -608,8 +602,10 @@ of SRAM. By module, from the build that keeps module borders (``make synth-modul
 
 The count is above the requirements' 50,000, mostly because the operand queues grew from six to
 14 entries to sustain one flit per cycle, and because every register is kept for the equivalence
-and RTL checks. Each skid entry costs about 1,500 cells, so D = 8 would move the count further
-from 50,000, and we keep D = 7, the root's bound. The planned size is corrected to 71,000 cells.
+and RTL checks. The skid depth was then lowered to the planned D = 6 (Skid buffer depth above),
+which brought the count to 70,756 cells, 23,481 of them flip-flops, in about 11,269 um2 of cells
+and 6,070 um2 of SRAM (``make synth``). The three skid buffers hold 9,528 cells and 5,082 flops
+(``make synth-modules``). The planned size is corrected to 71,000 cells.
 Note that the locked limits give 100,000 as the planned size, against which the synthesized
 netlist may hold 150,000 cells.
 
@@ -628,9 +624,9 @@ the premises of the mutant arguments below.
      - Fails when
      - Seen failing by
    * - Skid occupancy at the pins
-     - a port's count of flits past the pipeline and not yet taken exceeds D - 1 = 6, or the port's
+     - a port's count of flits past the pipeline and not yet taken exceeds D = 6, or the port's
        valid disagrees with a nonzero count
-     - ``make check-skid-bad`` (the frozen depth held to a bound of 5)
+     - ``make check-skid-bad`` (the depth of 6 held to a bound of 5)
    * - Link level low time
      - any link level, ``par_up_sender_up``, ``cha_up_receiver_up``, ``chb_up_receiver_up`` or the
        partners' ``cha_up_sender_up``, ``chb_up_sender_up`` and ``par_up_receiver_up``, rises
