@@ -7,6 +7,7 @@ module child_port #(
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         enable,
   input  logic [6:0]   batch_size,
   input  logic         up_valid,
@@ -122,6 +123,7 @@ module child_port #(
   header_table u_headers (
     .clk          (clk),
     .reset        (reset),
+    .scan_en      (scan_en),
     .write        (write),
     .write_bank   (write_bank),
     .write_addr   (write_addr),

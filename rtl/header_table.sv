@@ -2,6 +2,7 @@
 module header_table (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic        write,
   input  logic        write_bank,
   input  logic [5:0]  write_addr,
@@ -33,10 +34,23 @@ module header_table (
     write_header_q <= write_header;
   end
 
-  always_ff @(posedge clk) begin
-    if (write_q) begin
-      entries[write_index_q] <= write_header_q;
+  // entries, each behind its own clock gate
+  for (genvar k = 0; k < 128; k++) begin : g_entry
+    logic entry_clk;
+    logic [23:0] stored;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_q & (write_index_q == 7'(k))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= write_header_q;
     end
+
+    assign entries[k] = stored;
   end
 
   always_ff @(posedge clk) begin

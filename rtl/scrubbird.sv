@@ -253,6 +253,7 @@ module scrubbird (
   ) u_child_a (
     .clk            (clk),
     .reset          (core_reset),
+    .scan_en        (scan_en),
     .enable         (enable_a),
     .batch_size     (batch_size),
     .up_valid       (cha_up_valid),
@@ -275,6 +276,7 @@ module scrubbird (
   ) u_child_b (
     .clk            (clk),
     .reset          (core_reset),
+    .scan_en        (scan_en),
     .enable         (enable_b),
     .batch_size     (batch_size),
     .up_valid       (chb_up_valid),
