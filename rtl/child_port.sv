@@ -156,6 +156,7 @@ module child_port #(
   ) u_queue (
     .clk          (clk),
     .reset        (reset),
+    .scan_en      (scan_en),
     .link_up      (link_up),
     .fill         (fill),
     .fill_bank    (fill_bank),

@@ -7,6 +7,7 @@ module operand_queue #(
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         link_up,
   input  logic         fill,
   input  logic         fill_bank,
@@ -27,13 +28,30 @@ module operand_queue #(
   logic [23:0]            headers [QUEUE_DEPTH];
   logic [INDEX_WIDTH-1:0] fill_index;
   logic [INDEX_WIDTH-1:0] head_index;
+  logic [255:0]           fill_payload;
 
   // entry write, only the bank select ahead of it
-  always_ff @(posedge clk) begin
-    if (fill) begin
-      payloads[fill_index] <= fill_bank ? bank1_rdata : bank0_rdata;
-      headers[fill_index] <= fill_header;
+  assign fill_payload = fill_bank ? bank1_rdata : bank0_rdata;
+
+  for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_entry
+    logic entry_clk;
+    logic [255:0] payload;
+    logic [23:0] header;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fill & (fill_index == INDEX_WIDTH'(k))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      payload <= fill_payload;
+      header <= fill_header;
     end
+
+    assign payloads[k] = payload;
+    assign headers[k] = header;
   end
 
   assign head_payload = payloads[head_index];
