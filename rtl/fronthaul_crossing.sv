@@ -13,6 +13,7 @@ module fronthaul_crossing (
 
   logic         first_valid;
   logic [511:0] first_data;
+  logic [511:0] second_data_n;
 
   always_ff @(posedge clk) begin
     first_valid <= in_valid;
@@ -41,9 +42,13 @@ module fronthaul_crossing (
       .gated_clk   (second_clk)
     );
 
+    // The kit's flops have an inverted output only, so the second stage holds the complement.
+    // Each stage then takes the other's output, and the pins, without an inverter.
     always_ff @(posedge second_clk) begin
-      out_data[256*half +: 256] <= first_data[256*half +: 256];
+      second_data_n[256*half +: 256] <= ~first_data[256*half +: 256];
     end
   end
+
+  assign out_data = ~second_data_n;
 
 endmodule
