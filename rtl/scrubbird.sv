@@ -191,6 +191,7 @@ module scrubbird (
   status_sync u_status (
     .clk                  (clk),
     .reset                (core_reset),
+    .scan_en              (scan_en),
     .snapshot_request     (snapshot_request),
     .clear_offer          (clear_offer),
     .sticky               (sticky),

@@ -5,6 +5,7 @@
 module status_sync (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic        snapshot_request,
   input  logic [5:0]  clear_offer,
   input  logic [5:0]  sticky,
@@ -20,6 +21,7 @@ module status_sync (
   logic request_seen;
   logic start;
   logic capture;
+  logic snapshot_clk;
 
   sync_bit u_request_sync (
     .clk      (clk),
@@ -51,10 +53,15 @@ module status_sync (
   end
 
   // holding register
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      snapshot <= {drop_count_b, drop_count_a, mismatch_count, sticky};
-    end
+  clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    snapshot <= {drop_count_b, drop_count_a, mismatch_count, sticky};
   end
 
 endmodule
