@@ -4,7 +4,7 @@
 // A batch's bank is released early, with a credit, when its remaining reads fit in the nine cycles
 // before the earliest write of the batch that the credit grants.
 module bank_sequencer #(
-  parameter int QUEUE_DEPTH = 14
+  parameter int QUEUE_DEPTH = 13
 ) (
   input  logic       clk,
   input  logic       reset,

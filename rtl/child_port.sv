@@ -3,7 +3,7 @@
 // operand queue. Credits are granted two at link-up and then one per batch as each bank is
 // released, so the child never holds more than two batches granted and unread.
 module child_port #(
-  parameter int QUEUE_DEPTH = 14
+  parameter int QUEUE_DEPTH = 13
 ) (
   input  logic         clk,
   input  logic         reset,

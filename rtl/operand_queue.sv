@@ -3,7 +3,7 @@
 // cycle, straight from the SRAM read data and the registered header. Filled entries are counted as
 // spare until a local transfer claims one, and the head entry leaves when it is popped into R2.
 module operand_queue #(
-  parameter int QUEUE_DEPTH = 14
+  parameter int QUEUE_DEPTH = 13
 ) (
   input  logic         clk,
   input  logic         reset,

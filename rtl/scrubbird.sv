@@ -250,7 +250,7 @@ module scrubbird (
 
   // child paths
   child_port #(
-    .QUEUE_DEPTH (14)
+    .QUEUE_DEPTH (13)
   ) u_child_a (
     .clk            (clk),
     .reset          (core_reset),
@@ -273,7 +273,7 @@ module scrubbird (
   );
 
   child_port #(
-    .QUEUE_DEPTH (14)
+    .QUEUE_DEPTH (13)
   ) u_child_b (
     .clk            (clk),
     .reset          (core_reset),
