@@ -133,7 +133,7 @@ The models run at the smallest sizes at which the protocol's requests meet.
    * - Queue depth
      - 3
      - 9
-     - 14
+     - 13
 
 In the message model, B = 3 is the smallest batch that can hold a complete
 record and the start of a straddling one. The long record of B + 1 flits is the
@@ -147,8 +147,8 @@ credit pins and the sender. B = 5 exceeds RMAX, so a decision with more than
 RMAX reads left can occur. The long record of B + 1 flits ends only with the
 last flit of the next batch, so the child can be waiting for the credit when it
 is decided. This is the only case in which RMAX binds (see below). A second run
-takes the full link latency (L = 7, RMAX = 9, queue depth 14) at B = 10 with
-records of 2 and 11 flits. The throughput runs use B = 8 with records of 2 and 3
+takes the full link latency (L = 7, RMAX = 9) and the RTL's queue depth of 13 at
+B = 10 with records of 2 and 11 flits. The throughput runs use B = 8 with records of 2 and 3
 flits, and the full size itself (B = 32, records of 2 and 17 flits, L = 7).
 
 Results
@@ -181,11 +181,11 @@ compiler. A broken variant passes only if the model reports the expected error.
      - 107,724
      - 0.4
    * - ``sequencer_link_7``
-     - B = 10, L = 7, depth 14
+     - B = 10, L = 7, depth 13
      - no error
-     - 770,992
-     - 3,169,096
-     - 14.5
+     - 724,208
+     - 2,971,672
+     - 13.6
    * - ``sequencer_rate``
      - B = 8, full rate, depth 9
      - full rate
@@ -310,15 +310,14 @@ the receiver must stay safe on a stream that starts in mid-record. The message
 model checks that it does (ownership, data and credits hold, and only the
 record check is left out on such a link).
 
-Queue depth. The specification sets QUEUE_DEPTH = 5 + 9 = 14. The model gives full
-rate at 14 and at 13, and an idle cycle per batch at 12. At the scaled size it
+Queue depth. The specification first set QUEUE_DEPTH = 5 + 9 = 14. The model gives
+full rate at 14 and at 13, and an idle cycle per batch at 12. At the scaled size it
 gives full rate at 9 and 8, and an idle cycle at 7. The least depth is
 therefore LOOP + RMAX - 1, because the read presented in the decision cycle is
 counted both among the five entries of the refill loop and in R. A free count
 here means the entries not allocated at the start of the decision cycle, with
-an entry popped at the end of that cycle still taken. Depth 14 keeps one entry
-of margin, which the RTL may spend, for example on a free count taken one
-cycle later. That case was not modelled.
+an entry popped at the end of that cycle still taken. The RTL counts free
+entries in the same way, and its queues now hold 13 entries.
 
 RMAX. Removing the bound R <= RMAX altogether still passes at B = 8 with records
 of 2 and 3 flits. Reads after the decision can only be held by the queue, which
@@ -392,7 +391,7 @@ Testbench cases
 
 Each counterexample becomes a directed case in the testbench. The first two are
 runs of the real protocol, and the rest come from the broken variants. Cases 3,
-4 and 6 run on child A at B = 32 and QUEUE_DEPTH = 14.
+4 and 6 run on child A at B = 32 and QUEUE_DEPTH = 13.
 
 1. Stale credit after a short reset. Both link ends are up, and the receiver
    has just sent its first grant. The sender resets and is up again before the
@@ -423,12 +422,16 @@ runs of the real protocol, and the rest come from the broken variants. Cases 3,
    31 overwrites the unread slot. The testbench holds ``loc_in_valid`` low in
    that state for 50 cycles. No credit may leave until slot 31's read is
    presented, and when the local source resumes it must get the right operand
-   for that slot.
+   for that slot. The testbench stops the local source where a queue of 14
+   entries leaves one slot unread. At 13 entries two slots are unread, so a
+   rule that counts R one short no longer releases the bank during the stall
+   and ``test=batch32`` passes a copy with that rule. ``test=skid_phases`` still
+   fails on it, with wrong sums at the downstream ports.
 5. Queue depth and throughput. With all-MF traffic, child partners at the
    minimum latency and the local source always valid, a queue two entries short
    of LOOP + RMAX idles once per batch. The workload run must sustain one flit
-   per cycle with both children resending at the minimum latency, and a run of
-   ``child_port`` with QUEUE_DEPTH = 12 must show the idle cycle.
+   per cycle with both children resending at the minimum latency, and a run
+   with QUEUE_DEPTH = 12 must show the idle cycle (``make check-queue-depth``).
 6. Worst straddle at the lowest batch size. At B = 24 a Gram record that starts
    in the last slot of a batch idles the bank, and at B = 25 it does not. In the
    testbench at B = 32, batch 0 holds a Gram record in slots 0 to 16 and seven

@@ -283,7 +283,8 @@ R2. The refill loop has five cycles:
      - entry popped into R2 at the end of the cycle
 
 At one flit per cycle five entries are always busy. The early credit return below needs nine
-more, so each queue has 14 entries of 256 + 24 bits.
+entries free at its decision, and the read presented in the decision cycle is one of those nine as
+well as one of the five, so each queue has 5 + 9 - 1 = 13 entries of 256 + 24 bits.
 
 Early credit return
 ~~~~~~~~~~~~~~~~~~~
@@ -307,12 +308,16 @@ in slot order. Nothing can block them, since their entries are free and the bank
 pending. A child therefore never has more than one batch beyond the one being read.
 
 Full rate needs R = 9 at the decision, because any smaller R leaves the bank idle for 9 - R cycles
-per batch. With five entries held by the refill loop, that makes 14 entries. A second review of
+per batch. The free count is taken at the start of the decision cycle, before that cycle's read
+is allocated, and an entry popped at the end of the cycle still counts as taken. At full rate the
+reads of the four cycles before d are then allocated, so 13 entries leave the nine free that
+R = 9 needs. The read presented in d is counted both in the refill loop and in R, as the protocol
+models count it, and the RTL's free count and R are the same as the models'. A second review of
 the plan found that six entries leave room for one early read only, so the credit left with at
-most one slot unread and 128 flits took 131 to 136 cycles. The protocol models check the rule
-with the depth at its bound and one below. They count the read presented in the decision cycle
-in both the loop and R, and reach full rate with 13 entries. The RTL counts free entries at the
-start of the decision cycle, before that cycle's read, so it needs the fourteenth.
+most one slot unread and 128 flits took 131 to 136 cycles. The models reach full rate with 13
+entries and miss it with 12. So does the workload run, where ``make check-queue-depth`` finds
+one flit per cycle at 13 entries and 0.992 (1536 flits in 1548 cycles) in a bench-only build
+with 12.
 
 Batch size bounds
 ~~~~~~~~~~~~~~~~~
@@ -600,6 +605,9 @@ of SRAM. By module, from the build that keeps module borders (``make synth-modul
      - about 5,700
      - about 2,100
 
+With 13 queue entries, where the table above has 14, synthesis counts 69,235 cells, 23,767 of
+them flip-flops, in 11,291 um2 of cells (``make synth`` at RTL commit 7b98733).
+
 The count is above the requirements' 50,000, mostly because the operand queues grew from six to
 14 entries to sustain one flit per cycle, and because every register is kept for the equivalence
 and RTL checks. The skid depth was then lowered to the planned D = 6 (Skid buffer depth above),
@@ -661,13 +669,13 @@ reasoning for each, and for a third mutant the check that catches it.
        free queue entry.
      - A read is requested only when an entry will be free in its cycle, so ``free`` is at least
        1 whenever a read is presented. Every pop follows the claim of a filled entry, so ``free``
-       never passes 14 and cannot wrap to 0. Only a sender level that falls for a cycle or two,
+       never passes 13 and cannot wrap to 0. Only a sender level that falls for a cycle or two,
        which the link protocol forbids, could let a pop reach a sequencer flushed after its claim.
        Equivalent. Every bench run checks the protocol premise: each link level, the block's own
        and the partners', stays low for at least 16 cycles once it falls. The sequencer's own
        invariants cannot be seen at the pins. ``make check-sequencer`` proves them by induction
        for every input sequence in which a pop never comes with every entry free: ``free`` stays
-       at most 14, a requested read always has a free entry, and the mutated term (a read
+       at most 13, a requested read always has a free entry, and the mutated term (a read
        presented and a pop with ``free`` at 0) never arises. That premise rests on the operand
        queue, which pops only filled entries, and on the levels' low time.
    * - ``skid_buffer`` of child B, clock gate of store entry 5: ``in_valid`` held at 1

@@ -1,13 +1,18 @@
 // Room invariants of the bank sequencer, bound into it for the proof in sequencer_room.sby
-module sequencer_room_checker (
-  input logic       clk,
-  input logic       reset,
-  input logic       link_up,
-  input logic       pop,
-  input logic       request,
-  input logic       present,
-  input logic [3:0] free
+module sequencer_room_checker #(
+  parameter int QUEUE_DEPTH = 13
+) (
+  input logic                                 clk,
+  input logic                                 reset,
+  input logic                                 link_up,
+  input logic                                 pop,
+  input logic                                 request,
+  input logic                                 present,
+  input logic [$clog2(QUEUE_DEPTH + 1) - 1:0] free
 );
+
+  localparam int COUNT_WIDTH = $clog2(QUEUE_DEPTH + 1);
+  localparam logic [COUNT_WIDTH-1:0] ALL_FREE = COUNT_WIDTH'(QUEUE_DEPTH);
 
   logic started = 1'b0;
 
@@ -17,20 +22,22 @@ module sequencer_room_checker (
   // comes with every entry free. The operand queue and the link levels' low time give this.
   always_comb begin
     if (!started) assume (reset);
-    if (pop) assume (free < 4'd14);
+    if (pop) assume (free < ALL_FREE);
   end
 
   always_ff @(posedge clk) begin
     if (started && !reset && link_up) begin
-      assert (free <= 4'd14);
-      if (request) assert (free != 4'd0);
-      assert (!(present && pop && free == 4'd0));
+      assert (free <= ALL_FREE);
+      if (request) assert (free != '0);
+      assert (!(present && pop && free == '0));
     end
   end
 
 endmodule
 
-bind bank_sequencer sequencer_room_checker u_room_checker (
+bind bank_sequencer sequencer_room_checker #(
+  .QUEUE_DEPTH (QUEUE_DEPTH)
+) u_room_checker (
   .clk     (clk),
   .reset   (reset),
   .link_up (link_up),

@@ -5,10 +5,12 @@ CHECKS_DIR := $(BUILD)/checks
 PYTHON ?= python3
 
 .PHONY: checks checks-bad check-scan check-scan-bad check-x check-x-netlist check-x-bad \
-  check-targets check-targets-bad check-skid check-skid-bad check-levels-bad check-sequencer check-sequencer-bad
+  check-targets check-targets-bad check-skid check-skid-bad check-levels-bad check-queue-depth check-queue-depth-bad \
+  check-sequencer check-sequencer-bad
 
-checks: check-scan check-x check-x-netlist check-targets check-skid check-sequencer
-checks-bad: check-scan-bad check-x-bad check-targets-bad check-skid-bad check-levels-bad check-sequencer-bad
+checks: check-scan check-x check-x-netlist check-targets check-skid check-queue-depth check-sequencer
+checks-bad: check-scan-bad check-x-bad check-targets-bad check-skid-bad check-levels-bad check-queue-depth-bad \
+  check-sequencer-bad
 
 # kit cell models
 # The kit gives RVT models only, so each flavour gets a run-time copy with its own cell names.
@@ -184,9 +186,40 @@ check-levels-bad:
 	  || { echo "the level check did not fire"; exit 1; }
 	@echo "link levels: a partner level low for two cycles caught: PASS"
 
+# operand queue depth
+# The workload run sustains one flit per cycle at the frozen depth of 13 and falls short in a
+# bench-only build at 12, as the protocol models give.
+QUEUE_DEPTH_DIR := $(CHECKS_DIR)/queue_depth
+
+# $(call full_rate,DEPTH,LOG): PASS only for a passing run at one flit per cycle
+full_rate = status=$$?; rate=$$(sed -n 's/^FIGURE sustained_flits_per_cycle //p' $(2)); \
+  if test $$status -eq 0 && test "$$(tail -1 $(2))" = "BENCH PASS" && test "$$rate" = "1.000"; \
+  then echo "queue depth $(1): $$rate flits per cycle: PASS"; \
+  else grep -m 3 "Error\|error\|BENCH FAIL" $(2); echo "queue depth $(1): $${rate:-no} flits per cycle, exit status $$status: FAIL"; false; fi
+
+# $(call short_rate,DEPTH,LOG): PASS only for a run that gives a rate and fails it below one
+short_rate = rate=$$(sed -n 's/^FIGURE sustained_flits_per_cycle //p' $(2)); \
+  if test -n "$$rate" && awk -v rate=$$rate 'BEGIN { exit !(rate < 1.0) }' && grep -q "flits per cycle, below 1.000" $(2); \
+  then echo "queue depth $(1): $$rate flits per cycle, below full rate: PASS"; \
+  else echo "queue depth $(1): $${rate:-no} flits per cycle, not below full rate: FAIL"; false; fi
+
+check-queue-depth:
+	@rm -rf $(QUEUE_DEPTH_DIR)
+	@mkdir -p $(QUEUE_DEPTH_DIR)
+	@$(call bench_run,scrubbird_tb,,+test=workload,$(QUEUE_DEPTH_DIR)/depth_13.log); $(call full_rate,13,$(QUEUE_DEPTH_DIR)/depth_13.log)
+	@$(call bench_run,queue_depth_12,tests/cases/queue_depth_12.sv,+test=workload,$(QUEUE_DEPTH_DIR)/depth_12.log); \
+	  $(call short_rate,12,$(QUEUE_DEPTH_DIR)/depth_12.log)
+
+# The 12-entry build held to full rate
+check-queue-depth-bad:
+	@mkdir -p $(QUEUE_DEPTH_DIR)_bad
+	@! { $(call bench_run,queue_depth_12,tests/cases/queue_depth_12.sv,+test=workload,$(QUEUE_DEPTH_DIR)_bad/depth_12.log); \
+	  $(call full_rate,12,$(QUEUE_DEPTH_DIR)_bad/depth_12.log); } || { echo "full rate passed a queue of 12 entries"; exit 1; }
+	@echo "queue depth: twelve entries held to full rate caught: PASS"
+
 # bank sequencer room
 # A proof that the sequencer requests a read only with a free queue entry and never counts more
-# than 14 free, given that a pop never comes with every entry free.
+# than the queue depth free, given that a pop never comes with every entry free.
 SEQUENCER_DIR := $(CHECKS_DIR)/sequencer
 
 # $(call room_proof,FOLDER): runs the proof from FOLDER, which holds rtl/ and formal/

@@ -17,7 +17,7 @@ model:
 
 # sequencer pipeline, every source and local stall pattern
 	$(MODEL_CHECK) sequencer_pipeline sequencer_pipeline pass
-	$(MODEL_CHECK) sequencer_link_7 sequencer_pipeline pass BATCH=10 LONG_LENGTH=11 LINK_LATENCY=7
+	$(MODEL_CHECK) sequencer_link_7 sequencer_pipeline pass BATCH=10 LONG_LENGTH=11 LINK_LATENCY=7 QUEUE_DEPTH=13
 
 # throughput: depth LOOP + RMAX and one less hold full rate, two less idles
 	$(MODEL_CHECK) sequencer_rate sequencer_pipeline pass $(SCALED_RATE)
