@@ -641,9 +641,33 @@ the premises of the mutant arguments below.
        fewer than 16 cycles after it fell
      - ``make check-levels-bad`` (child A's level low for two cycles)
 
-Beside the bench, ``make check-sequencer`` proves the bank sequencer's room invariants
-(``formal/sequencer_room.sby``), and ``make check-sequencer-bad`` shows the proof failing on a copy
-whose sequencer requests reads without room.
+Beside the bench, two proofs cover the operand queues. ``make check-sequencer`` proves the bank
+sequencer's room invariants (``formal/sequencer_room.sby``) for every input sequence in which,
+while the link is up, a pop never comes with every queue entry free. ``make check-queue`` proves
+that premise (``formal/queue_occupancy.sby``) on both child paths (ingress, arrival tracker,
+sequencer and operand queue), driven by the configuration handshake, ``core_control`` and the local
+ingress register. It shows by induction that, while a link is up, each entry of a queue is free, in
+flight from the SRAM, spare, or claimed and due for its pop. A pop therefore never finds every
+entry free, and a claim never finds ``spare`` at 0, so ``spare`` never wraps. The proof makes two
+assumptions, and every other input is free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assumption
+     - Why it holds
+   * - The core reset is asserted in the first cycle.
+     - ``rst_n`` asserts the core reset asynchronously, and it is low at power-up.
+   * - A child's sender level, once it has been high, rises again only after 16 cycles low.
+     - It is the link rule (Link levels above), and every bench run checks it at the pins.
+
+The SRAMs and header tables are left out, because only their data reach the queue, and the local
+ingress flit register runs without its clock gate, because no check reads its data. With the level
+held low for three cycles the proof still passes, and with two it fails, so the rule of 16 cycles
+has margin. ``make check-sequencer-bad`` shows the first proof failing on a copy whose sequencer
+requests reads without room. ``make check-queue-bad`` shows the second failing on a copy whose
+local port is offered a slot on child A's last spare operand in the cycle in which a transfer
+claims it.
 
 The count at the pins takes a flit as entering the skid buffer four cycles after its local
 transfer at the root and three cycles after its downlink transfer elsewhere, as the pipeline
@@ -674,10 +698,11 @@ reasoning for each, and for a third mutant the check that catches it.
        Equivalent. Every bench run checks the protocol premise: each link level, the block's own
        and the partners', stays low for at least 16 cycles once it falls. The sequencer's own
        invariants cannot be seen at the pins. ``make check-sequencer`` proves them by induction
-       for every input sequence in which a pop never comes with every entry free: ``free`` stays
+       for every input sequence in which, while the link is up, a pop never comes with every entry
+       free: ``free`` stays
        at most 13, a requested read always has a free entry, and the mutated term (a read
-       presented and a pop with ``free`` at 0) never arises. That premise rests on the operand
-       queue, which pops only filled entries, and on the levels' low time.
+       presented and a pop with ``free`` at 0) never arises. ``make check-queue`` proves that
+       premise from the core's claims and pops and the levels' low time (Verification above).
    * - ``skid_buffer`` of child B, clock gate of store entry 5: ``in_valid`` held at 1
      - Entry 5 loads the source flit in every cycle in which the write pointer stands on it, valid
        or not.

@@ -18,11 +18,12 @@ module sequencer_room_checker #(
 
   always_ff @(posedge clk) started <= 1'b1;
 
-  // A pop takes an operand that a read has put in the queue since the last flush, so it never
-  // comes with every entry free. The operand queue and the link levels' low time give this.
+  // While the link is up, a pop takes an operand that a read has put in the queue since the last
+  // flush, so it never comes with every entry free. The proof in queue_occupancy.sby shows this
+  // from the core's claims and pops, given the link levels' low time.
   always_comb begin
     if (!started) assume (reset);
-    if (pop) assume (free < ALL_FREE);
+    if (pop && link_up && !reset) assume (free != ALL_FREE);
   end
 
   always_ff @(posedge clk) begin

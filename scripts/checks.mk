@@ -6,11 +6,11 @@ PYTHON ?= python3
 
 .PHONY: checks checks-bad check-scan check-scan-bad check-x check-x-netlist check-x-bad \
   check-targets check-targets-bad check-skid check-skid-bad check-levels-bad check-queue-depth check-queue-depth-bad \
-  check-sequencer check-sequencer-bad
+  check-sequencer check-sequencer-bad check-queue check-queue-bad
 
-checks: check-scan check-x check-x-netlist check-targets check-skid check-queue-depth check-sequencer
+checks: check-scan check-x check-x-netlist check-targets check-skid check-queue-depth check-sequencer check-queue
 checks-bad: check-scan-bad check-x-bad check-targets-bad check-skid-bad check-levels-bad check-queue-depth-bad \
-  check-sequencer-bad
+  check-sequencer-bad check-queue-bad
 
 # kit cell models
 # The kit gives RVT models only, so each flavour gets a run-time copy with its own cell names.
@@ -217,15 +217,17 @@ check-queue-depth-bad:
 	  $(call full_rate,12,$(QUEUE_DEPTH_DIR)_bad/depth_12.log); } || { echo "full rate passed a queue of 12 entries"; exit 1; }
 	@echo "queue depth: twelve entries held to full rate caught: PASS"
 
+# formal proofs
+# $(call proof,FOLDER,NAME,LABEL): runs formal/NAME.sby from FOLDER, which holds rtl/ and formal/
+proof = cd $(1) && sby -f -d run formal/$(2).sby > sby.log 2>&1; status=$$?; \
+  result=$$(grep -o "DONE (.*)" sby.log); echo "$(3): $${result:-no result, exit status $$status}"; \
+  test $$status -eq 0 && echo "$$result" | grep -q "^DONE (PASS"
+
 # bank sequencer room
 # A proof that the sequencer requests a read only with a free queue entry and never counts more
 # than the queue depth free, given that a pop never comes with every entry free.
 SEQUENCER_DIR := $(CHECKS_DIR)/sequencer
-
-# $(call room_proof,FOLDER): runs the proof from FOLDER, which holds rtl/ and formal/
-room_proof = cd $(1) && sby -f -d run formal/sequencer_room.sby > sby.log 2>&1; status=$$?; \
-  result=$$(grep -o "DONE (.*)" sby.log); echo "sequencer room proof: $${result:-no result, exit status $$status}"; \
-  test $$status -eq 0 && echo "$$result" | grep -q "^DONE (PASS"
+room_proof = $(call proof,$(1),sequencer_room,sequencer room proof)
 
 check-sequencer:
 	@rm -rf $(SEQUENCER_DIR)
@@ -242,6 +244,33 @@ check-sequencer-bad:
 	@! { $(call room_proof,$(SEQUENCER_DIR)_bad); } || { echo "the proof passed a sequencer with no room check"; exit 1; }
 	@grep -q "^DONE (FAIL" <(grep -o "DONE (.*)" $(SEQUENCER_DIR)_bad/sby.log) || { echo "no assertion failed"; exit 1; }
 	@echo "sequencer room proof: the missing room check caught: PASS"
+
+# operand queue occupancy
+# A proof over both child paths and the core's claims and pops that every queue entry is free,
+# in flight, spare or due for its pop, so that a pop never comes with every entry free and a claim
+# always finds a spare operand, given the link levels' low time. It gives the premise of the
+# sequencer room proof.
+QUEUE_DIR := $(CHECKS_DIR)/queue
+occupancy_proof = $(call proof,$(1),queue_occupancy,queue occupancy proof)
+
+check-queue:
+	@rm -rf $(QUEUE_DIR)
+	@mkdir -p $(QUEUE_DIR)
+	@cp -r rtl formal $(QUEUE_DIR)/
+	@$(call occupancy_proof,$(QUEUE_DIR))
+
+# A copy whose local port is offered a slot on child A's last spare operand in the cycle a
+# transfer claims it
+check-queue-bad:
+	@rm -rf $(QUEUE_DIR)_bad
+	@mkdir -p $(QUEUE_DIR)_bad
+	@cp -r rtl formal $(QUEUE_DIR)_bad/
+	@patch -s -d $(QUEUE_DIR)_bad -p1 < tests/cases/queue_claim_unspared.patch
+	@! { $(call occupancy_proof,$(QUEUE_DIR)_bad); } || { echo "the proof passed a claim without a spare operand"; exit 1; }
+	@line=$$(grep -m 1 -o "failed assertion .* at queue_occupancy.sv:[0-9]*" $(QUEUE_DIR)_bad/sby.log | sed 's/.*://'); \
+	  sed -n "$${line:-0}p" formal/queue_occupancy.sv | grep -q "assert (spare\[child\] != 5'd0)" \
+	  || { echo "the failed assertion is not the claim's spare operand"; exit 1; }
+	@echo "queue occupancy proof: the claim without a spare operand caught: PASS"
 
 # worst paths of the last whole sign-off run: hold at FF and setup at SS, both modes
 .PHONY: worst-paths
