@@ -21,9 +21,10 @@ if {[dict get $options -modules]} {
   # that goes to layout.
   set_keep_hierarchy -all
 }
+
+# Registers store their RTL value, never its complement. Those equal from reset on may be
+# joined, because the equivalence and RTL checks of sign-off pair them by proof.
 set_design_rules -same_polarity
-set_register_policy keep
-set_keep_registers
 read_sdc -read_dir /opt/signoff [dict get $options -sdc]
 
 # Port budgets count from the registers' mean clock arrival, which the synthesis estimate
