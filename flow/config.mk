@@ -49,8 +49,11 @@ export MAX_ROUTING_LAYER     = M7
 
 # Scan
 export POST_FLOORPLAN_TCL    = $(HOOKS)/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(HOOKS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(HOOKS)/place_post.tcl
 export SCAN_CHAINS_CORE = 16
+
+# Spare cells, one for every hundred logic cells
+export SPARE_CELLS_PERCENT ?= 1
 
 # Placement
 export GPL_TIMING_DRIVEN      = 1

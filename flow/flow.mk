@@ -55,7 +55,7 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 # stage's results and all later ones.
 FLOW_HOOK_FILES = $(addprefix $(ROOT)/flow/hooks/,$(1))
 FLOW_STAGE_FILES_2 = $(FLOW_CONFIG) $(call FLOW_HOOK_FILES,macros.tcl pins.tcl pdn.tcl scan_swap.tcl)
-FLOW_STAGE_FILES_3 = $(call FLOW_HOOK_FILES,scan_stitch.tcl)
+FLOW_STAGE_FILES_3 = $(call FLOW_HOOK_FILES,place_post.tcl scan_stitch.tcl spares.tcl)
 FLOW_STAGE_FILES_4 = $(call FLOW_HOOK_FILES,cts_pre.tcl cts_post.tcl scan_reorder.tcl)
 FLOW_STAGE_FILES_5 = $(call FLOW_HOOK_FILES,grt_post.tcl port_buffers.tcl)
 FLOW_STAGE_FILES_6 = $(call FLOW_HOOK_FILES,final_pre.tcl)
