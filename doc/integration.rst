@@ -248,6 +248,70 @@ high selects the scan inputs and also opens every clock gate. ``test_mode`` is s
 clocks start, holds for the whole test and bypasses the reset synchronizers. A full shift takes
 1,512 cycles of 10 ns.
 
+Spare cells
+-----------
+
+The layout carries groups of spare cells for metal-only changes. Each group is one row of
+cells, placed after global placement on an even grid over the core, clear of the SRAM keep-outs,
+and legalized with the rest by the detailed placer. The number of groups follows the placed
+design: one spare for every hundred logic cells, buffers and ties not counted
+(``SPARE_CELLS_PERCENT`` in ``flow/config.mk``). The grid is then filled at every free point, so
+the count is rounded up rather than leaving holes in the grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Use
+   * - ``spare_N_inv_0``, ``spare_N_inv_1``
+     - ``INVx2_ASAP7_75t_R``
+     - inverter, or the select inverter of a multiplexer
+   * - ``spare_N_buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - buffer
+   * - ``spare_N_nand2``, ``spare_N_nor2``
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - two-input gates
+   * - ``spare_N_aoi21``, ``spare_N_oai21``
+     - ``AOI21x1_ASAP7_75t_R``, ``OAI21x1_ASAP7_75t_R``
+     - complex gates
+   * - ``spare_N_ao22``
+     - ``AO22x1_ASAP7_75t_R``
+     - two-input multiplexer with an inverter, since the kit has no multiplexer cell
+   * - ``spare_N_flop``
+     - ``DFFHQNx1_ASAP7_75t_L``
+     - flop, in the flavour of the design's flops
+   * - ``spare_N_tiehi``
+     - ``TIEHIx1_ASAP7_75t_R``
+     - a constant one
+   * - ``spare_N_tielo``
+     - ``TIELOx1_ASAP7_75t_R``
+     - drives the net ``spare_N_low``, which ties every input of the group
+
+On the release 1.0 netlist, the placed layout has 72,962 logic cells, which ask for 73 groups.
+The 12 by 8 grid, at a pitch of 22.8 by 21.2 um, has 80 points clear of the keep-outs, so the
+layout holds 80 groups: 800 spare cells and 80 TIELO cells, 89 um2 in all. Each quadrant of the
+core holds 20 groups. Every point of the core outside the keep-outs lies within 32 um of a group
+(11 um on average, both measured along the axes).
+
+Every input of a group is tied low, the flop's data and clock pins too, and the outputs are open.
+The gates and ties are marked dont_touch, so that repair and fill leave them alone. The flop is
+not, because the clock tree builder stops on a dont_touch cell. Its clock pin lies on no clock
+net and it is not a scan flop, so neither the tree nor the scan chains take it in. In a full run
+of the flow on the release 1.0 netlist, all 880 cells reached the routed layout with their
+masters and connections unchanged, and the legalizing after the clock tree moved 32 of them by
+at most 0.38 um. Sign-off's structure and equivalence checks passed on the placed and on the
+routed layout with the spares in, and so did its comparison with the RTL on the routed layout.
+None of them needs an entry for the spares.
+
+A metal-only change takes the nearest group with the kinds it needs. The inputs that it uses are
+disconnected from ``spare_N_low`` and connected to their new nets, the output is connected, and
+only the changed nets are routed again, so the base layers stay as they are. A spare flop is
+clocked from the nearest leaf net of the clock tree. It then joins the tree as a new sink, which
+the ``clock_tree`` comparison of a ``[frozen]`` table reports and which has to be listed under
+``except`` with its reason.
+
 Links between dies
 ------------------
 
