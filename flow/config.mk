@@ -29,13 +29,13 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
 
 # Floorplan
 # Cells, taps and macros are to fill 46% of the core once the clock tree and repair are in.
-# The first placement held 14,260 um2 of cells and taps, 24% more than the 11,478 um2 of
-# synthesis (the scan flops alone add 1,773 um2). With 800 um2 for the clock tree and hold
-# repair and 6,224 um2 of SRAM, that is 21,284 um2, in a core of 46,293 um2 (5,064 sites by
-# 627 rows). The die is exactly 1.6:1, and the core sits 2.16 um inside it, so that pins on
-# M4 and M5 have room to turn up before the macros and straps.
-export DIE_AREA  ?= 0 0 277.776 173.61
-export CORE_AREA ?= 2.16 2.16 275.616 171.45
+# The first full pass of this netlist, in a core sized from its placement, ended with 11,995 um2
+# of cells, taps and spares (11,205 um2 at detailed placement, the rest mostly hold buffers). With
+# 6,224 um2 of SRAM that is 18,219 um2, in a core of 39,644 um2 (4,688 sites by 580 rows). The
+# die is exactly 1.6:1, and the core sits 2.16 um inside it, so that pins on M4 and M5 have
+# room to turn up before the macros and straps.
+export DIE_AREA  ?= 0 0 257.472 160.92
+export CORE_AREA ?= 2.16 2.16 255.312 158.76
 export MACRO_PLACEMENT_TCL = $(HOOKS)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(HOOKS)/pins.tcl
 export MACRO_ROWS_HALO_X = 2.16
