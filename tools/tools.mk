@@ -112,6 +112,10 @@ OPENROAD_EXE ?= /usr/local/bin/laypnr
 SYNTH_NETLIST_FILES ?= $(abspath $(SYNTH_NETLIST))
 export OPENROAD_EXE
 
+# layout tool's timer settings for the hand-off timing models
+VIEW_TOOL_TCL := $(abspath tools/views.tcl)
+export VIEW_TOOL_TCL
+
 $(abspath $(SYNTH_NETLIST)): $(SYNTH_NETLIST) ;
 
 # layout tool's own options, given on the flow's command line
