@@ -1,6 +1,7 @@
 # Hand-off views of the final layout, one corner a session
 # Environment: ODB_FILE, LIB_FILES and SPEF_FILE (the corner's Liberty and sign-off's parasitics),
-# SDC_FILE (read without the port drivers), CORNER (ss or ff), OUT_DIR, and WRITE_LAYOUT_VIEWS=1 in one session only
+# SDC_FILE (read without the port drivers), VIEW_TOOL_TCL (the layout tool's timer settings),
+# CORNER (ss or ff), OUT_DIR, and WRITE_LAYOUT_VIEWS=1 in one session only
 
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
@@ -12,6 +13,9 @@ read_spef $::env(SPEF_FILE)
 
 set clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+
+# timer settings, so that the models time the block as sign-off does
+source $::env(VIEW_TOOL_TCL)
 
 set out $::env(OUT_DIR)
 set corner $::env(CORNER)
