@@ -496,9 +496,12 @@ Floorplan
 The outline is a 1.6:1 rectangle with its long edges north and south. It is fixed at RTL freeze
 from 46% utilization of the measured cell and macro area, including scan, clock tree and repair.
 
-The RTL is frozen at commit 0c59f02. Later RTL changes need a reason from a report, a review
-finding or a failing test, named in their commit. The outline was derived from the measured areas
-as follows:
+The RTL of release 1.1 is frozen at commit e035d82, the last of the area recovery described under
+Size below. Release 1.0 was frozen at commit 0c59f02. Later RTL changes need a reason from a
+report, a review finding or a failing test, named in their commit. The outline of release 1.1 was
+derived from the measured areas of its first full pass (layout run ``route_01``), which had a core
+sized from the detailed placement with 500 um2 allowed for the clock tree and hold repair. That
+pass ended with 790 um2 more, mostly hold buffers, and the outline takes its routed area.
 
 .. list-table::
    :header-rows: 1
@@ -506,26 +509,25 @@ as follows:
    * - Item
      - Area (um2)
      - Source
-   * - Cells and taps at the first detailed placement, scan flops included
-     - 14,260
-     - layout run ``place_01``
-   * - Clock tree and hold repair, allowance
-     - 800
-     - estimate
+   * - Cells, taps and spares after routing, scan flops, clock tree and repair included
+     - 11,995
+     - layout run ``route_01``
    * - Four ``fakeram7_64x256`` (33.25 x 46.8 um each)
      - 6,224
      - macro LEF
    * - Total
-     - 21,284
+     - 18,219
      -
    * - Core at 46% utilization
-     - 46,270
+     - 39,607
      - total / 0.46
 
-The core is rounded up to whole sites and rows: 5,064 sites of 0.054 um by 627 rows of 0.27 um,
-that is 273.456 x 169.29 um or 46,293 um2. It sits 2.16 um inside the die on every side (eight
-rows), so that pins on M4 to M7 have room to turn before the macros and straps. The die is
-277.776 x 173.61 um, 48,225 um2, with an aspect of exactly 1.600.
+The core is rounded up to whole sites and rows, with the die kept at exactly 1.6:1: 4,688 sites of
+0.054 um by 580 rows of 0.27 um, that is 253.152 x 156.6 um or 39,644 um2. It sits 2.16 um inside
+the die on every side (eight rows), so that pins on M4 to M7 have room to turn before the macros
+and straps. The die is 257.472 x 160.92 um, 41,432 um2, 14% less than release 1.0's 277.776 x
+173.61 um (48,225 um2). The SRAM stacks leave 31.3 um of rows above and below them, so every row
+beside a macro is long enough for taps.
 
 .. list-table::
    :header-rows: 1
@@ -575,47 +577,98 @@ bypasses the reset synchronizers.
 Size
 ----
 
-The plan estimated 35,600 cells before buffering at D = 7, with operand queues of six entries.
-The first synthesis of the full design (``make synth`` at RTL commit 0c59f02, slow corner, LVT
-and RVT) counted 71,001 cells, 24,327 of them flip-flops, in 11,582 um2 of cells and 6,070 um2
-of SRAM. By module, from the build that keeps module borders (``make synth-modules``):
+The plan estimated 35,600 cells before buffering. Release 1.0 synthesized to 71,001 cells, and
+``runs/area_01.rst`` shows where they went. The operand queues and header tables were register
+arrays written through an enable, and since the kit has no enable flip-flop each bit carried a
+hold multiplexer and an inverter. Release 1.1 gives every entry of those arrays its own clock
+gate, as the skid buffers already had, and brings both depths to their exact counts.
+
+At the RTL freeze of release 1.1 (Floorplan below), ``make synth`` counts 41,251 cells, 22,905 of
+them flip-flops, in 8,784 um2 of cells and 6,070 um2 of SRAM. The build that keeps module borders
+(``make synth-modules``) gives the split by module. It counts a few more cells, because buffers
+and shared logic cannot cross the borders.
 
 .. list-table::
    :header-rows: 1
 
    * - Module
-     - Cells
-     - Flops
-   * - ``operand_queue`` (2 x 14 entries)
-     - 28,251
-     - 7,866
+     - Release 1.0 cells
+     - Release 1.1 cells
+     - Release 1.1 flops
+     - Release 1.1 clock gates
+     - Release 1.1 area (um2)
+   * - ``operand_queue`` (2 x 13 entries, 14 in 1.0)
+     - 28,258
+     - 11,957
+     - 7,306
+     - 26
+     - 2,719
    * - ``header_table`` (2 x 2 x 64 headers)
-     - 21,524
+     - 21,519
+     - 9,932
      - 6,256
-   * - ``skid_buffer`` (3 x 7 entries)
-     - 10,361
-     - 5,928
+     - 256
+     - 2,361
+   * - ``skid_buffer`` (3 x 6 entries, 7 in 1.0)
+     - 10,400
+     - 9,505
+     - 5,082
+     - 15
+     - 1,976
    * - ``reduction`` with its 16 lanes
-     - 4,598
+     - 4,656
+     - 4,465
      - 1,123
+     - 2
+     - 649
    * - ``fronthaul_crossing``
-     - 2,052
+     - 2,056
+     - 1,032
      - 1,026
+     - 4
+     - 300
    * - the rest
-     - about 5,700
-     - about 2,100
+     - 5,655
+     - 5,595
+     - 2,128
+     - 5
+     - 859
+   * - total
+     - 72,544
+     - 42,486
+     - 22,921
+     - 308
+     - 8,865
 
-With 13 queue entries, where the table above has 14, synthesis counts 69,235 cells, 23,767 of
-them flip-flops, in 11,291 um2 of cells (``make synth`` at RTL commit 7b98733).
+The fronthaul's second stage holds the complement of the samples, so that neither stage needs an
+inverter between the flops' inverted outputs and the next stage or the pins.
 
-The count is above the requirements' 50,000, mostly because the operand queues grew from six to
-14 entries to sustain one flit per cycle, and because every register is kept for the equivalence
-and RTL checks. The skid depth was then lowered to the planned D = 6 (Skid buffer depth above),
-which brought the count to 70,756 cells, 23,481 of them flip-flops, in about 11,269 um2 of cells
-and 6,070 um2 of SRAM (``make synth``). The three skid buffers hold 9,528 cells and 5,082 flops
-(``make synth-modules``). The planned size is corrected to 71,000 cells.
-Note that the locked limits give 100,000 as the planned size, against which the synthesized
-netlist may hold 150,000 cells.
+Synthesis keeps every register under its RTL name and stored value, but joins registers that hold
+the same value (or its complement) from reset on, and drops those that are constant from reset on
+or that nothing reads. The equivalence and RTL checks of sign-off prove a joined register through
+its twin, so none has to be kept for them. On this RTL only the batch bounds go. Both child ports
+load them from the same batch size under the same core reset, so child A reads child B's copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register of child A
+     - Bits
+     - Joined to
+   * - ``u_child_a.u_ingress.last_addr``
+     - 6
+     - ``u_child_b.u_ingress.last_addr``
+   * - ``u_child_a.u_sequencer.tail_addr``
+     - 6
+     - ``u_child_b.u_sequencer.tail_addr``
+   * - ``u_child_a.u_sequencer.end_low``
+     - 4
+     - ``u_child_b.u_sequencer.end_low``
+
+Every other register holds state of its own, and the instantiated clock gates stay even where
+their enable is constant. The count now lies below the requirements' 50,000, and the planned size
+is corrected to 41,000 cells. Nothing was added to reach a size. Note that the locked limits give
+100,000 as the planned size, against which the synthesized netlist may hold 150,000 cells.
 
 Verification
 ------------
@@ -676,10 +729,13 @@ gives (Pipeline and latencies above).
 Mutants
 ~~~~~~~
 
-The sign-off mutant check draws 30 mutants over the whole RTL and 20 more in control logic. The
-bench catches 28 of the 30 and all 20 (runs signoff_03 and release_1_0). The two survivors change
-nothing at the ports under any input sequence that the interface allows. The table gives the
-reasoning for each, and for a third mutant the check that catches it.
+The sign-off mutant check draws 30 mutants over the whole RTL and 20 more in control logic. On
+the RTL of release 1.1 the bench catches 29 of the 30 and all 20 (run ``signoff_04``). Release
+1.0 left two survivors (28 of 30). The one in the skid buffer is now caught, because under the
+exact room rule a buffer fills to its depth, so that the store is full with the write pointer on
+its oldest flit. The survivor that remains changes nothing at the ports under any input sequence
+that the interface allows, as the two proofs above show. The table gives the reasoning for it and
+for two mutants of release 1.0's draw that release 1.1's draw no longer holds.
 
 .. list-table::
    :header-rows: 1
@@ -691,30 +747,26 @@ reasoning for each, and for a third mutant the check that catches it.
    * - ``bank_sequencer`` of child B, ``room_take``: ``free != '0`` held at 1 in the pop branch
      - A further read may be requested in a cycle with a read presented, an operand popped and no
        free queue entry.
-     - A read is requested only when an entry will be free in its cycle, so ``free`` is at least
-       1 whenever a read is presented. Every pop follows the claim of a filled entry, so ``free``
-       never passes 13 and cannot wrap to 0. Only a sender level that falls for a cycle or two,
-       which the link protocol forbids, could let a pop reach a sequencer flushed after its claim.
-       Equivalent. Every bench run checks the protocol premise: each link level, the block's own
-       and the partners', stays low for at least 16 cycles once it falls. The sequencer's own
-       invariants cannot be seen at the pins. ``make check-sequencer`` proves them by induction
-       for every input sequence in which, while the link is up, a pop never comes with every entry
-       free: ``free`` stays
-       at most 13, a requested read always has a free entry, and the mutated term (a read
-       presented and a pop with ``free`` at 0) never arises. ``make check-queue`` proves that
-       premise from the core's claims and pops and the levels' low time (Verification above).
-   * - ``skid_buffer`` of child B, clock gate of store entry 5: ``in_valid`` held at 1
-     - Entry 5 loads the source flit in every cycle in which the write pointer stands on it, valid
-       or not.
-     - The entry under the write pointer holds an unread flit only when the store is full, at an
-       occupancy of 7. The occupancy never passes D - 1 = 6 (Skid buffer depth above). The extra
-       loads fill a free entry, which the next flit overwrites before it is read. Equivalent.
-       Every bench run counts each buffer's occupancy at the pins, ties the count to the port's
-       valid in every cycle and fails above 6. ``test=skid_phases`` reaches 6 on every port.
+     - Equivalent, and not caught. A read is requested only when an entry will be free in its
+       cycle, so ``free`` is at least 1 whenever a read is presented, and the mutated term (a read
+       presented and a pop with ``free`` at 0) never arises. ``make check-sequencer`` proves this
+       by induction for every input sequence in which, while the link is up, a pop never comes with
+       every entry free, and ``make check-queue`` proves that premise from the core's claims and
+       pops and the levels' low time (Verification above). The levels' low time is the link rule,
+       which every bench run checks at the pins.
+   * - ``skid_buffer`` of child B, clock gate of a store entry: ``in_valid`` held at 1
+     - The entry loads the source flit in every cycle in which the write pointer stands on it,
+       valid or not.
+     - Not equivalent in release 1.1. A full store has its write pointer on the oldest unread
+       flit, and a stray load overwrites it. A copy of the RTL with this change, made by hand on
+       each of the five store entries in turn, failed ``test=skid_phases`` every time, and on the
+       last entry also ``test=root``, ``test=one_child`` and ``test=backpressure``. In release 1.0,
+       at D = 7 under a rule that kept a buffer below its depth, the store never filled and the
+       mutant was equivalent.
    * - ``status_sync``, ``start``: ``request_seen & ~snapshot_acknowledge`` inverted
      - The core clears and captures every third cycle while no request is seen or the acknowledge
        is high. The last request's clear mask acts again until the next request, and APB loads a
        copy only a few core cycles old.
-     - Caught by ``test=staggered``. Its clear trials take the copy age and the single action of a
+     - Caught by ``test=staggered`` in release 1.0's draw. Its clear trials take the copy age and the single action of a
        clear from :doc:`interface` (Registers), and check each read during the drops against the
        strays that the clear left.
