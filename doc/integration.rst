@@ -289,21 +289,19 @@ the count is rounded up rather than leaving holes in the grid.
      - ``TIELOx1_ASAP7_75t_R``
      - drives the net ``spare_N_low``, which ties every input of the group
 
-On the release 1.0 netlist, the placed layout has 72,962 logic cells, which ask for 73 groups.
-The 12 by 8 grid, at a pitch of 22.8 by 21.2 um, has 80 points clear of the keep-outs, so the
-layout holds 80 groups: 800 spare cells and 80 TIELO cells, 89 um2 in all. Each quadrant of the
-core holds 20 groups. Every point of the core outside the keep-outs lies within 32 um of a group
-(11 um on average, both measured along the axes).
+In release 1.1 the placed layout has 42,102 logic cells, which ask for 43 groups. The 9 by 6
+grid, at a pitch of 28.1 by 26.1 um, has 46 points clear of the keep-outs, so the layout holds 46
+groups: 460 spare cells and 46 TIELO cells. The two western quadrants of the core hold 13 groups
+each and the two eastern ones 10. Every point of the core outside the keep-outs lies within 33 um
+of a group (14 um on average, both measured along the axes). These figures come from layout run
+``route_03``. The spares are not counted among the design's cells in the README.
 
 Every input of a group is tied low, the flop's data and clock pins too, and the outputs are open.
 The gates and ties are marked dont_touch, so that repair and fill leave them alone. The flop is
 not, because the clock tree builder stops on a dont_touch cell. Its clock pin lies on no clock
-net and it is not a scan flop, so neither the tree nor the scan chains take it in. In a full run
-of the flow on the release 1.0 netlist, all 880 cells reached the routed layout with their
-masters and connections unchanged, and the legalizing after the clock tree moved 32 of them by
-at most 0.38 um. Sign-off's structure and equivalence checks passed on the placed and on the
-routed layout with the spares in, and so did its comparison with the RTL on the routed layout.
-None of them needs an entry for the spares.
+net and it is not a scan flop, so neither the tree nor the scan chains take it in. All 506 cells reach
+the routed layout with their masters and connections unchanged. Sign-off's structure and
+equivalence checks and its comparison with the RTL need no entry for the spares.
 
 A metal-only change takes the nearest group with the kinds it needs. The inputs that it uses are
 disconnected from ``spare_N_low`` and connected to their new nets, the output is connected, and
