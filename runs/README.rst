@@ -93,8 +93,8 @@ layout run and has no row. It splits the cells and the workload power of release
      - 0
      - 14,662
    * - `release_1_0 <release_1_0.rst>`_
-     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of ``ab93b8e`` (tag
-       ``v1.0``), SIGNOFF PASS with the release bars
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of ``ab93b8e``, the commit
+       of release 1.0, SIGNOFF PASS with the release bars
      - +38.9
      - 0
      - +7.2 (FF)

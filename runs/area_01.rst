@@ -3,7 +3,8 @@ area_01: where the cells and power of release 1.0 go
 
 Release 1.0 holds 70,997 cells after synthesis against the 50,000 that the requirements plan,
 and draws 88.2 mW in the workload window at TT. Before any change for release 1.1 we measured
-where both go, on a fresh clone of ``ab93b8e`` (tag ``v1.0``) with an empty build folder::
+where both go, on a fresh clone of ``ab93b8e``, the commit of release 1.0, with an empty build
+folder::
 
     make synth-modules
     make synth

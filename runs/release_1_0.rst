@@ -1,8 +1,8 @@
 release_1_0: make signoff with the release bars, SIGNOFF PASS
 =============================================================
 
-This is the release run of version 1.0, tag ``v1.0`` on commit ``ab93b8e``. A fresh clone of that
-commit, with an empty build folder, ran::
+This is the release run of version 1.0, commit ``ab93b8e``. A fresh clone of that commit, with an
+empty build folder, ran::
 
     make signoff SIGNOFF_FLAGS=--release
 
