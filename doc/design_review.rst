@@ -41,7 +41,7 @@ run that covers it. Findings S1 and S2 come from the second review.
      - One queue entry is held for the five cycles of the refill loop, so four entries give 0.8
        flit per cycle.
      - medium
-     - Depth derived from the loop and the early return (14 entries, S2).
+     - Depth derived from the loop and the early return (13 entries since release 1.1, S2).
      - ``test=workload`` sustained figure
    * - R5
      - Root with D = 6 and a downstream ready falling in cycle 10. As first stated, the registered
@@ -120,6 +120,8 @@ run that covers it. Findings S1 and S2 come from the second review.
        last read. 128 flits take 131 to 136 cycles.
      - high
      - The link's minimum latency is stated as 7 cycles pin to pin. The receiver decides with up
-       to nine reads left, and each queue has 5 + 9 = 14 entries.
+       to nine reads left. Each queue had 5 + 9 = 14 entries in release 1.0. The read presented in
+       the decision cycle counts in both the loop and the nine, so 13 entries suffice, and release
+       1.1 has 13.
      - sequencer pipeline model at the depth bound and below it, ``test=workload`` sustained
        figure
