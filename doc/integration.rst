@@ -1,16 +1,124 @@
 Integration notes
 =================
 
-``scrubbird`` is the tree all-reduce engine of one baseband die: a flat ASAP7 macro of 277.776 x
-173.61 um with four ``fakeram7_64x256`` SRAMs, a 1.125 GHz core clock and an APB register block on
-a clock of its own. These notes are for the die integrator and for the software that configures
-the tree. The ports and registers are specified in :doc:`interface`, and the architecture in
-:doc:`spec`.
+``scrubbird`` is the tree all-reduce engine of one baseband die: a flat ASAP7 macro of 257.472 x
+160.92 um with four ``fakeram7_64x256`` SRAMs, a 1.125 GHz core clock and an APB register block on
+a clock of its own. These notes describe release 1.1 for the die integrator and for the software
+that configures the tree. The ports and registers are specified in :doc:`interface`, and the
+architecture in :doc:`spec`.
 
-Every figure below comes from the release run ``release_1_0`` (``runs/release_1_0.rst``), a clean
-``make signoff`` of the release commit: from its whole sign-off run, or from ``make views-check``
-on the views that the same command wrote. The layout is the one that ``signoff_02`` and
-``signoff_03`` also passed, with equal figures.
+The layout of release 1.1 is that of layout run ``route_05``
+(``runs/route_04_05_held_inputs.rst``), which the whole sign-off run ``signoff_04`` judged. The
+release run ``release_1_1``, a clean ``make signoff SIGNOFF_FLAGS=--release`` of the release
+commit, builds the same layout again and is to repeat the figures of ``signoff_04``. Each figure
+below names the run or file that it comes from. Where a section still gives release 1.0's figures,
+it names ``release_1_0`` (``runs/release_1_0.rst``).
+
+Changes since release 1.0
+-------------------------
+
+Release 1.1 recovers area and power. The function, every port and register and every latency are
+those of release 1.0, and so are the edge assignments, the pin layers and the link rules below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - Outline
+     - 277.776 x 173.61 um (48,225 um2)
+     - 257.472 x 160.92 um (41,432 um2)
+   * - Core, 2.16 um inside the outline
+     - 273.456 x 169.29 um
+     - 253.152 x 156.6 um
+   * - Scan flops, longest chain
+     - 24,323, 1,512
+     - 22,901, 1,423
+   * - Clock gates
+     - 28
+     - 308
+   * - ``VDD`` and ``VSS`` pin shapes on M9
+     - 12 and 13
+     - 11 and 12
+   * - Spare cells
+     - none
+     - 46 groups
+   * - Static IR drop, ``VDD`` and ``VSS``
+     - 1.12%, 0.94%
+     - 1.13%, 0.96%
+
+The outline shrank from 48,225 to 41,432 um2 and keeps its 1.6:1 shape, because the logic
+behind it is smaller. Each child's operand queue holds 13 entries (14 in release 1.0) and each
+skid buffer D = 6 (7 in release 1.0), which are the exact counts that :doc:`spec` derives. Each
+entry of the operand queues and header tables has a clock gate in place of a hold multiplexer on
+every bit, so the final netlist has 308 clock gates where release 1.0 had 28. The receiver's
+early credit return and the seven-cycle minimum of the links are unchanged.
+
+The pins were placed by the same rules on the new edges (``flow/hooks/pins.tcl``), so every pin
+keeps its edge and layer and moves along its edge in proportion to the edge's length. The north
+pins moved down with the edge by 12.69 um and the east pins west by 20.304 um. Along its edge a
+pin moved by up to 16.3 um on the north edge, 20.3 um on the south and 12.7 um on the west and
+east, towards the south-west corner, and each lies within 1.6 um of its release 1.0 place scaled
+to the new edge. Some pins, from the final DEF of each release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Edge, layer
+     - Release 1.0, x and y (um)
+     - Release 1.1, x and y (um)
+   * - ``par_dn_flit[0]``
+     - north, M5
+     - 2.316, 173.514
+     - 2.268, 160.824
+   * - ``fh_out_data[0]``
+     - north, M7
+     - 77.072, 173.482
+     - 72.976, 160.792
+   * - ``fh_in_data[0]``
+     - south, M7
+     - 77.072, 0.128
+     - 72.976, 0.128
+   * - ``clk``
+     - south, M7
+     - 138.896, 0.128
+     - 128.720, 0.128
+   * - ``det_out_flit[279]``
+     - south, M7
+     - 275.472, 0.128
+     - 255.184, 0.128
+   * - ``cha_up_valid``
+     - west, M4
+     - 0.096, 85.932
+     - 0.096, 79.644
+   * - ``chb_dn_ready``
+     - east, M6
+     - 277.648, 87.120
+     - 257.344, 80.720
+
+We compared the two DEFs pin by pin with a script. Every one of the 3,409 signal pins has the same
+edge and layer, and along the north and south edges the pins stand in the same order as in
+release 1.0. Along the west and east edges the incoming link's M4 pins and the outgoing link's M6
+pins are spread over the edge apart from each other, each layer in its unchanged order and on its
+own tracks. On the new edges 12 neighbouring pairs of an M4 and an M6 pin have changed places
+on each side, so the order of the two layers together is not quite that of release 1.0. For
+example, ``cha_up_flit[0]`` (y = 2.412 um) now lies below ``cha_dn_flit[0]`` (2.448 um), where
+in release 1.0 it lay above (2.46 against 2.448 um).
+
+The layout sets the port budgets again after global routing and repairs hold on them, and in its
+own session it asks 10 ps more hold of the fronthaul inputs and the core scan inputs
+(``flow/hooks/grt_post.tcl``). The budgets that the constraints and the hand-off SDC give are
+unchanged.
+
+Every view is written again from the new layout. The timing models are now written with the layout
+tool's timer set to time the inputs of a gate that share one net one at a time, as sign-off and the
+read-back in OpenSTA do (``tools/views.tcl``). Release 1.0's models counted such inputs as
+switching together. The skid buffers' output multiplexers take their select on two inputs of one
+cell, so the SS model asked 6.95 ps more setup of ``cha_dn_ready``, ``chb_dn_ready`` and
+``det_out_ready`` than flat timing did. With the setting the model of the release 1.0 layout asks
+0.15 ps more.
 
 Hand-off views
 --------------
@@ -39,12 +147,13 @@ order.
      - The final netlist without taps, fillers and decaps.
    * - Parasitics
      - ``scrubbird_ss.spef``, ``scrubbird_ff.spef``
-     - Sign-off's own extraction of the layout in ``release_1_0``, one file for each corner. ASAP7
+     - Sign-off's own extraction of the layout in its whole run, one file for each corner. ASAP7
        has one set of extraction rules, so the two files are equal.
    * - Timing models
      - ``scrubbird_ss.lib``, ``scrubbird_ff.lib``
      - One session for each corner, with that corner's Liberty and sign-off's parasitics of that
-       corner, from the functional constraints without the port drivers.
+       corner, from the functional constraints without the port drivers. The layout tool's timer
+       takes the inputs of a gate that share one net one at a time (``tools/views.tcl``).
    * - Constraints
      - ``scrubbird_func.sdc``, ``scrubbird_shift.sdc``
      - The constraints of each mode as sign-off read them, written out as plain SDC with the port
@@ -63,8 +172,9 @@ Placement in the die
 The parent link and the fronthaul output sit on the north edge, child A on the west, child B on
 the east, and the local port, detector, fronthaul input, APB, clock, reset and scan ports on the
 south edge. The fronthaul input and output halves stand at the same x, so the chip's sample bus
-runs straight through. ``clk`` is in the middle of the south edge (x = 138.896 um, M7) and
-``apb_pclk`` near its west end (x = 9.948 um, M5).
+runs straight through. ``clk`` is in the middle of the south edge (x = 128.72 um, M7) and
+``apb_pclk`` near its west end (x = 9.516 um, M5). The counts below are those of the final DEF of
+``route_05`` and equal release 1.0's:
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +196,7 @@ runs straight through. ``clk`` is in the middle of the south edge (x = 138.896 u
      - M4 (284), M6 (282)
 
 Signals use M1 to M7. The supply pins ``VDD`` and ``VSS`` are straps on M9 across the whole
-block (12 and 13 shapes), and M8 and M9 carry only the block's supply mesh.
+block (11 and 12 shapes), and M8 and M9 carry only the block's supply mesh.
 
 Clocks and timing
 -----------------
@@ -145,7 +255,7 @@ Reference registers
 
 Sign-off finds the mean anew at each corner. The hand-off SDC names one register clock pin per
 clock as ``-reference_pin``, the one nearest the mean at SS and FF together, measured on
-sign-off's parasitics of both corners in one session:
+sign-off's parasitics of both corners in one session. The figures are those of ``release_1_0``:
 
 .. list-table::
    :header-rows: 1
@@ -218,10 +328,11 @@ fourth. The core keeps running on its copy meanwhile.
 Scan
 ----
 
-The block has 17 scan chains of ``SDFH`` flops, 24,323 flops in all, shifted at 100 MHz in the
+The block has 17 scan chains of ``SDFH`` flops, 22,901 flops in all, shifted at 100 MHz in the
 ``shift`` mode. Chains 0 to 15 run on ``clk`` and chain 16 on ``apb_pclk``, and no chain mixes
 clocks. The flop has only an inverted output, so a chain inverts where it holds an odd number of
-flops. The lengths were traced on the final netlist of ``release_1_0``:
+flops. The lengths were traced with ``scripts/scan_chains.py`` on the final netlist of
+``route_05``, the one that ``signoff_04`` judged:
 
 .. list-table::
    :header-rows: 1
@@ -230,14 +341,14 @@ flops. The lengths were traced on the final netlist of ``release_1_0``:
      - Clock
      - Flops
      - ``scan_out`` against ``scan_in``
-   * - 0, 2, 4, 6, 8, 10, 12
+   * - 0, 2, 4, 8, 12
      - ``clk``
-     - 1,511 each
-     - inverted
-   * - 1, 3, 5, 7, 9, 11, 13, 14, 15
-     - ``clk``
-     - 1,512 each
+     - 1,422 each
      - not inverted
+   * - 1, 3, 5, 6, 7, 9, 10, 11, 13, 14, 15
+     - ``clk``
+     - 1,423 each
+     - inverted
    * - 16
      - ``apb_pclk``
      - 138
@@ -246,7 +357,7 @@ flops. The lengths were traced on the final netlist of ``release_1_0``:
 The ports are ``scan_in[16:0]``, ``scan_out[16:0]``, ``scan_en`` and ``test_mode``. ``scan_en``
 high selects the scan inputs and also opens every clock gate. ``test_mode`` is set before the
 clocks start, holds for the whole test and bypasses the reset synchronizers. A full shift takes
-1,512 cycles of 10 ns.
+1,423 cycles of 10 ns.
 
 Spare cells
 -----------
@@ -377,11 +488,13 @@ Leakage, which is part of the groups above, is 0.59 mW at TT. The activity comes
 simulation without cell delays, so glitch power is left out. The SRAM's share rests on its
 typical Liberty and is an estimate.
 
-Static IR drop in ``release_1_0`` is 1.12% (7.8 mV) on VDD, at a repair buffer near child B's
-banks, and 0.94% (6.6 mV) on VSS, at child B's bank 0. It was computed with the supply fed
-ideally at all M9 pin shapes and 3 mW for each SRAM. The drops of the block and the die add, so
-the die's grid must keep its own share at the block's pins under 1.88% on VDD and 2.06% on VSS to
-hold the specification's 3% per rail.
+Static IR drop in ``signoff_04`` is 1.13% (7.9 mV) on VDD, at the supply pin of child B's bank
+0, and 0.96% (6.7 mV) on VSS, at an SRAM clock buffer and a repair buffer beside child B's banks
+(x = 218.9 um, y = 79.9 um). In ``release_1_0`` it was 1.12% and 0.94%. It was computed at the
+workload's power with the supply fed ideally at all M9 pin shapes (11 for VDD, 12 for VSS) and
+3 mW for each SRAM. The drops of the block and the die add, so the die's grid must keep its own
+share at the block's pins under 1.87% on VDD and 2.04% on VSS to hold the specification's 3% per
+rail.
 
 Pin order file
 --------------
@@ -391,8 +504,8 @@ Pin order file
 block's lower left corner, and its name. The edges come in that order, north and south pins from
 west to east and west and east pins from south to north. For example::
 
-    north M5      2.316   173.514 par_dn_flit[0]
-    south M7    138.896     0.128 clk
+    north M5      2.268   160.824 par_dn_flit[0]
+    south M7    128.720     0.128 clk
 
 ``VDD`` and ``VSS`` are listed under the edge nearest their first M9 shape, which means nothing
 for a strap across the block.
@@ -910,9 +1023,9 @@ Limits of the views
 * The SRAM has a typical timing view only, and an abstract without layout. Paths into and out of
   it, the SRAM's power, and DRC and LVS over it are estimates. Sign-off derates it by 10%, and DRC
   and LVS take it as its LEF pins.
-* The DRC deck of sign-off covered 101 of the die's 504 windows. The kit has no antenna rules, so
-  antennas are unchecked, and no LVS deck, so sign-off traced the metal to the cells' pins without
-  extracting devices.
+* The DRC deck of sign-off covered 89 of the die's 442 windows in ``signoff_04``. The kit has no
+  antenna rules, so antennas are unchecked, and no LVS deck, so sign-off traced the metal to the
+  cells' pins without extracting devices.
 * The timing models are written in ``func`` only. The ``shift`` mode is timed on the netlist, the
   SPEF and ``scrubbird_shift.sdc``, with the clock gates' arcs made unconditional as above.
 * The models leave out exceptions with ``-through`` or ``-to``. In our constraints those bound only
