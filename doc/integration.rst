@@ -405,7 +405,8 @@ grid, at a pitch of 28.1 by 26.1 um, has 46 points clear of the keep-outs, so th
 groups: 460 spare cells and 46 TIELO cells. The two western quadrants of the core hold 13 groups
 each and the two eastern ones 10. Every point of the core outside the keep-outs lies within 33 um
 of a group (14 um on average, both measured along the axes). These figures come from layout run
-``route_05``, the layout of release 1.1. The spares are not counted among the design's cells in the README.
+``route_05``, the layout of release 1.1. The README counts the spares apart from the design's
+cells.
 
 Every input of a group is tied low, the flop's data and clock pins too, and the outputs are open.
 The gates and ties are marked dont_touch, so that repair and fill leave them alone. The flop is
