@@ -641,7 +641,10 @@ and shared logic cannot cross the borders.
      - 8,865
 
 The fronthaul's second stage holds the complement of the samples, so that neither stage needs an
-inverter between the flops' inverted outputs and the next stage or the pins.
+inverter between the flops' inverted outputs and the next stage or the pins. The read multiplexers
+were left as they are. The header tables' 128-to-1 multiplexers take about 66 cells a bit, against
+about 58 for the kit's widest AND-OR cells, and a one-hot AND-OR form saved only 5 cells. A
+registered one-hot head pointer for the operand queues cost 18 cells more than the binary one.
 
 Synthesis keeps every register under its RTL name and stored value, but joins registers that hold
 the same value (or its complement) from reset on, and drops those that are constant from reset on
