@@ -9,16 +9,16 @@ scrubbird,bench_steady_end_ns,1864.24
 scrubbird,bench_steady_start_ns,498.739
 scrubbird,bench_sustained_flits_per_cycle,1
 scrubbird,bench_uplink_latency_cycles,4
-scrubbird,cell_area_um2,14661.6
-scrubbird,core_area_um2,46293.4
-scrubbird,die_area_um2,48224.7
-scrubbird,excepted_endpoints,2358
+scrubbird,cell_area_um2,11941.7
+scrubbird,core_area_um2,39643.6
+scrubbird,die_area_um2,41432.4
+scrubbird,excepted_endpoints,2270
 scrubbird,exceptions,17
-scrubbird,hold_slack_ns,0.007235
+scrubbird,hold_slack_ns,0.006827
 scrubbird,max_delays_ns,0.889
 scrubbird,period_ns,0.889
-scrubbird,power_mw,88.237
-scrubbird,setup_slack_ns,0.038915
-scrubbird,synth_cells,70997
-scrubbird,timed_endpoints,102865
-scrubbird,wire_length_um,833116
+scrubbird,power_mw,64.1314
+scrubbird,setup_slack_ns,0.057043
+scrubbird,synth_cells,41247
+scrubbird,timed_endpoints,97737
+scrubbird,wire_length_um,716131
