@@ -9,13 +9,16 @@ WNS and TNS count the functional paths. The flow's SDC leaves ``scan_en`` free, 
 the scan enable tree against the 889 ps clock; those paths are given apart in the records. Area
 is that of the cells and taps, without the 6,224 um2 of the four SRAMs.
 
-``signoff.csv`` holds the figures of the last whole sign-off run, written by the sign-off
-command (``signoff run signoff/scrubbird.toml --record``). Its ``record`` check holds later runs
-to them. The three skid peak figures were added by a partial run with ``--record`` after the
-bench run ``test=skid_phases`` was added. DRC counts the judged rules on the windows that the
-sign-off command samples (101 of 504), and figures that rest on the SRAM's typical timing view
-or its abstract are estimates, as each record says. The record `area_01 <area_01.rst>`_ is no
-layout run and has no row. It splits the cells and the workload power of release_1_0 by module.
+``signoff.csv`` holds the figures of the last whole sign-off run, written by the sign-off command
+(``signoff run signoff/scrubbird.toml --record``). Its ``record`` check holds later runs to them.
+The three skid peak figures were added by a partial run with ``--record`` after the bench run
+``test=skid_phases`` was added. DRC counts the judged rules on the windows that the sign-off
+command samples (101 of 504 in release 1.0, 89 of 442 in release 1.1), and figures that rest on the
+SRAM's typical timing view or its abstract are estimates, as each record says. The record `area_01
+<area_01.rst>`_ is no layout run and has no row. It splits the cells and the workload power of
+release_1_0 by module. The ``route`` runs of release 1.1 give the area of the floorplan check
+(cells, taps and spares), and their WNS is sign-off's where its timing checks ran and the flow's
+own estimate otherwise. ``signoff.csv`` was renewed once for release 1.1, by ``signoff_04``.
 
 .. list-table::
    :header-rows: 1
@@ -101,3 +104,43 @@ layout run and has no row. It splits the cells and the workload power of release
      - 0
      - 0
      - 14,662
+   * - `route_01 <route_01_first_pass.rst>`_
+     - routed, the flow's own timing
+     - +43.5
+     - 0
+     - not run
+     - 15 edges, free tracks
+     - router 0
+     - 11,995
+   * - `route_02 <route_02_outline.rst>`_
+     - routed, sign-off timing checks
+     - +57.4
+     - 0
+     - -0.1 (FF)
+     - 10 edges, free tracks
+     - router 0
+     - 11,990
+   * - `route_03 <route_03_budgets_after_routing.rst>`_
+     - routed, sign-off timing checks
+     - +54.8
+     - 0
+     - +1.3 (FF)
+     - not kept
+     - router 0
+     - 12,020
+   * - `route_04 <route_04_05_held_inputs.rst>`_
+     - routed, sign-off timing checks
+     - +56.1
+     - 0
+     - +1.0 (FF)
+     - not kept
+     - router 0
+     - 12,045
+   * - `signoff_04 <signoff_04.rst>`_
+     - routed (``route_05``), whole sign-off run with ``--record``, SIGNOFF PASS
+     - +57.0
+     - 0
+     - +6.8 (FF)
+     - 8 edges, free tracks
+     - 0
+     - 11,942
