@@ -11,8 +11,8 @@ The layout of release 1.1 is that of layout run ``route_05``
 (``runs/route_04_05_held_inputs.rst``), which the whole sign-off run ``signoff_04`` judged. The
 release run ``release_1_1``, a clean ``make signoff SIGNOFF_FLAGS=--release`` of the release
 commit, builds the same layout again and is to repeat the figures of ``signoff_04``. Each figure
-below names the run or file that it comes from. Where a section still gives release 1.0's figures,
-it names ``release_1_0`` (``runs/release_1_0.rst``).
+below names the run or file that it comes from. Release 1.0's figures, from ``release_1_0``
+(``runs/release_1_0.rst``), appear only where they are compared.
 
 Changes since release 1.0
 -------------------------
@@ -47,6 +47,18 @@ those of release 1.0, and so are the edge assignments, the pin layers and the li
    * - Static IR drop, ``VDD`` and ``VSS``
      - 1.12%, 0.94%
      - 1.13%, 0.96%
+   * - Mean clock arrival at the registers of ``clk``, SS and FF
+     - 279 ps, 173 ps
+     - 294 ps, 178 ps
+   * - Clock skew of ``clk``
+     - 18.8 ps
+     - 23.3 ps
+   * - Port registers of ``clk`` from the mean at SS, at most
+     - 12.4 ps
+     - 13.1 ps
+   * - Power, workload run at TT
+     - 88.2 mW
+     - 64.1 mW
 
 The outline shrank from 48,225 to 41,432 um2 and keeps its 1.6:1 shape, because the logic
 behind it is smaller. Each child's operand queue holds 13 entries (14 in release 1.0) and each
@@ -147,8 +159,8 @@ order.
      - The final netlist without taps, fillers and decaps.
    * - Parasitics
      - ``scrubbird_ss.spef``, ``scrubbird_ff.spef``
-     - Sign-off's own extraction of the layout in its whole run, one file for each corner. ASAP7
-       has one set of extraction rules, so the two files are equal.
+     - Sign-off's own extraction of the layout in its whole run (``signoff_04``), one file for each
+       corner. ASAP7 has one set of extraction rules, so the two files are equal.
    * - Timing models
      - ``scrubbird_ss.lib``, ``scrubbird_ff.lib``
      - One session for each corner, with that corner's Liberty and sign-off's parasitics of that
@@ -255,7 +267,7 @@ Reference registers
 
 Sign-off finds the mean anew at each corner. The hand-off SDC names one register clock pin per
 clock as ``-reference_pin``, the one nearest the mean at SS and FF together, measured on
-sign-off's parasitics of both corners in one session. The figures are those of ``release_1_0``:
+sign-off's parasitics of both corners in one session. The figures are those of ``signoff_04``:
 
 .. list-table::
    :header-rows: 1
@@ -267,21 +279,21 @@ sign-off's parasitics of both corners in one session. The figures are those of `
      - Mean, FF
      - Pin from mean, FF
    * - ``clk``
-     - ``u_child_b.u_queue.payloads[4][172]$_DFFE_PP_/CLK``
-     - 278.721 ps
-     - 0.005 ps early
-     - 172.814 ps
-     - 0.019 ps early
+     - ``u_child_b.u_queue.g_entry[12].header[11]$_DFF_P_/CLK``
+     - 293.872 ps
+     - 0.018 ps late
+     - 177.637 ps
+     - 0.013 ps early
    * - ``apb_pclk``
-     - ``u_apb.offer[6]$_DFFE_PP_/CLK``
-     - 87.401 ps
-     - 0.021 ps early
-     - 48.800 ps
-     - 0.012 ps late
+     - ``u_apb.u_link_a_sync.stage2$_DFF_P_/CLK``
+     - 90.628 ps
+     - 0.002 ps late
+     - 51.309 ps
+     - 0.023 ps late
 
 The reference pin serves the block's own netlist, SPEF and SDC. At the die level the
-neighbour's port registers are balanced to the same mean, which is 279 ps after the edge at
-``clk`` at SS and 173 ps at FF. With the Liberty model the tree's latency is inside the arcs
+neighbour's port registers are balanced to the same mean, which is 294 ps after the edge at
+``clk`` at SS and 178 ps at FF. With the Liberty model the tree's latency is inside the arcs
 (the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` and ``apb_pclk``, and
 the clock-to-output, setup and hold arcs from the clock pins), so the die constrains the ports
 against the clock at the block's pins and needs no reference pin.
@@ -465,7 +477,7 @@ that started a batch without a credit.
 Power and IR drop
 -----------------
 
-Power was computed by ``release_1_0`` at the typical corner over the steady part of the bench's
+Power was computed by ``signoff_04`` at the typical corner over the steady part of the bench's
 workload run (``test=workload``, 498.7 to 1,864.2 ns), in which the block sustains one flit per
 cycle:
 
@@ -475,19 +487,21 @@ cycle:
    * - Group
      - Power (mW)
    * - Clock network
-     - 13.5
+     - 6.4
    * - Sequential cells
-     - 33.6
+     - 18.0
    * - Combinational cells
-     - 16.1
+     - 14.6
    * - SRAMs (four)
      - 25.1
    * - Total
-     - 88.2
+     - 64.1
 
-Leakage, which is part of the groups above, is 0.59 mW at TT. The activity comes from a
-simulation without cell delays, so glitch power is left out. The SRAM's share rests on its
-typical Liberty and is an estimate.
+Release 1.0 drew 88.2 mW in the same window. The sequential cells and the clock network give back
+22.6 mW of the difference, almost all in the operand queues and header tables, whose flops now
+load only when written. Leakage, which is part of the groups above, is 0.59 mW at TT in both
+releases. The activity comes from a simulation without cell delays, so glitch power is left out.
+The SRAM's share rests on its typical Liberty and is an estimate.
 
 Static IR drop in ``signoff_04`` is 1.13% (7.9 mV) on VDD, at the supply pin of child B's bank
 0, and 0.96% (6.7 mV) on VSS, at an SRAM clock buffer and a repair buffer beside child B's banks
@@ -517,7 +531,8 @@ Read-back of the views
 ``make views-check`` reads the views as an integrator would, and ``make views-check-bad`` shows
 its pin check failing on a damaged copy of the pin order file. A part that cannot run (a missing
 file, an unread line, an empty report) fails. The figures below come from ``make views-check``
-on the views of ``release_1_0``.
+on the views that ``make views`` wrote from the layout and parasitics of ``signoff_04``. The
+release run's own read-back is recorded in ``runs/release_1_1.rst``.
 
 Timing against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -526,8 +541,8 @@ Each mode and corner is timed in a new OpenSTA session from ``scrubbird.v``, the
 the mode's SDC, the kit's Liberty of the corner and the SRAM's. The target fails where a worst
 slack differs from sign-off's figure by more than 2 ps, or where TNS is not 0. The reference
 registers of sign-off and of the hand-off SDC agree at the mean within hundredths of a
-picosecond, but their early and late arrivals differ by some tenths, and the port paths move by as
-much. 2 ps covers that with room.
+picosecond, but their early and late arrivals differ by some tenths, and a port path can move by
+up to 1 ps (``test_mode`` in ``shift`` at SS). 2 ps covers that with room.
 
 .. list-table::
    :header-rows: 1
@@ -541,54 +556,56 @@ much. 2 ps covers that with room.
      - TNS
    * - ``func``
      - SS
-     - 38.91
-     - 38.91
-     - 18.34
-     - 17.98
+     - 57.31
+     - 57.04
+     - 24.03
+     - 24.03
      - 0
    * - ``func``
      - FF
-     - 222.06
-     - 221.96
-     - 7.30
-     - 7.24
+     - 221.23
+     - 221.13
+     - 6.90
+     - 6.83
      - 0
    * - ``shift``
      - SS
-     - 153.88
-     - 153.51
-     - 18.34
-     - 17.98
+     - 88.93
+     - 87.94
+     - 24.03
+     - 24.03
      - 0
    * - ``shift``
      - FF
-     - 460.21
-     - 460.11
-     - 7.30
-     - 7.24
+     - 447.09
+     - 446.99
+     - 6.90
+     - 6.83
      - 0
    * - ``shift``, kit's Liberty as shipped
      - SS
-     - 153.88
-     - 153.51
-     - 36.04
-     - 17.98
+     - 417.55
+     - 87.94
+     - 29.80
+     - 24.03
      - 0
    * - ``shift``, kit's Liberty as shipped
      - FF
-     - 460.21
-     - 460.11
-     - 7.59
-     - 7.24
+     - 642.09
+     - 446.99
+     - 11.30
+     - 6.83
      - 0
 
 Note that the kit's clock gates (``ICGx*``) pass the clock only "when ENA or SE", and OpenSTA
 passes no rising edge through a gate whose SE is held at 1, as ``scan_en`` is in ``shift``. With
-the kit's files as they ship, the registers behind every clock gate go untimed in that mode, and
-hold at SS reads 18 ps better than sign-off. The held ``shift`` rows therefore read a run-time
-copy of the kit's sequential Liberty whose gate arcs are unconditional
-(``scripts/clock_gate_arcs.sed``), and an integrator who times the netlist in ``shift`` must do
-the same. The ``func`` rows read the kit's files unchanged.
+the kit's files as they ship, the registers behind every clock gate go untimed in that mode. The
+reference pin of ``clk`` lies behind the gate of its queue entry
+(``u_child_b.u_queue.g_entry[12].u_gate.u_icg``), so the port paths on ``clk`` lose their
+reference too, and setup at SS reads 330 ps better than sign-off and hold 5.8 ps better. The held
+``shift`` rows therefore read a run-time copy of the kit's sequential Liberty whose gate arcs are
+unconditional (``scripts/clock_gate_arcs.sed``), and an integrator who times the netlist in
+``shift`` must do the same. The ``func`` rows read the kit's files unchanged.
 
 Liberty models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -614,348 +631,348 @@ on the safe side, and the target fails where one is optimistic by more than 2 ps
      - Difference
    * - ``par_up_*``
      - clock to output, latest
-     - 545.70
-     - 545.69
-     - +0.01
-     - 289.75
-     - 289.75
-     - +0.00
+     - 526.23
+     - 525.80
+     - +0.43
+     - 288.51
+     - 288.27
+     - +0.24
    * - ``par_up_*``
      - clock to output, earliest
-     - 367.43
-     - 367.47
-     - -0.04
-     - 206.86
-     - 206.89
+     - 381.39
+     - 381.42
      - -0.03
+     - 221.63
+     - 221.65
+     - -0.02
    * - ``par_dn_ready``
      - clock to output, latest
-     - 472.75
-     - 472.86
-     - -0.11
-     - 276.70
-     - 276.60
-     - +0.10
-   * - ``par_dn_ready``
-     - clock to output, earliest
-     - 400.94
-     - 401.19
-     - -0.25
-     - 240.77
-     - 240.96
-     - -0.19
-   * - ``cha_dn_*``
-     - clock to output, latest
-     - 542.02
-     - 541.97
-     - +0.05
-     - 306.42
-     - 306.27
-     - +0.15
-   * - ``cha_dn_*``
-     - clock to output, earliest
-     - 378.44
-     - 378.87
-     - -0.43
-     - 227.32
-     - 227.55
-     - -0.23
-   * - ``chb_dn_*``
-     - clock to output, latest
-     - 562.03
-     - 562.10
-     - -0.07
-     - 316.26
-     - 316.25
-     - +0.01
-   * - ``chb_dn_*``
-     - clock to output, earliest
-     - 355.82
-     - 356.13
-     - -0.31
-     - 213.13
-     - 213.29
-     - -0.16
-   * - ``cha_up_*``, ``chb_up_*``
-     - clock to output, latest
-     - 499.75
-     - 499.53
-     - +0.22
-     - 284.50
-     - 284.27
-     - +0.23
-   * - ``cha_up_*``, ``chb_up_*``
-     - clock to output, earliest
-     - 399.74
-     - 400.00
-     - -0.26
-     - 237.92
-     - 238.12
-     - -0.20
-   * - ``det_out_*``
-     - clock to output, latest
-     - 600.24
-     - 599.87
-     - +0.37
-     - 331.80
-     - 331.79
-     - +0.01
-   * - ``det_out_*``
-     - clock to output, earliest
-     - 362.12
-     - 362.28
-     - -0.16
-     - 216.09
-     - 216.19
-     - -0.10
-   * - ``fh_out_*``
-     - clock to output, latest
-     - 571.26
-     - 571.11
-     - +0.15
-     - 311.44
-     - 311.27
-     - +0.17
-   * - ``fh_out_*``
-     - clock to output, earliest
-     - 365.54
-     - 365.80
-     - -0.26
-     - 211.93
-     - 212.06
-     - -0.13
-   * - ``loc_in_ready``
-     - clock to output, latest
-     - 561.38
-     - 561.40
-     - -0.02
-     - 310.80
-     - 310.67
-     - +0.13
-   * - ``loc_in_ready``
-     - clock to output, earliest
-     - 469.35
-     - 469.80
-     - -0.45
-     - 269.34
-     - 269.58
-     - -0.24
-   * - ``apb_*``
-     - clock to output, latest
-     - 261.52
-     - 261.08
-     - +0.44
-     - 130.11
-     - 130.02
-     - +0.09
-   * - ``apb_*``
-     - clock to output, earliest
-     - 180.83
-     - 180.86
-     - -0.03
-     - 97.55
-     - 97.57
-     - -0.02
-   * - ``scan_out[0:15]``
-     - clock to output, latest
-     - 535.66
-     - 535.98
-     - -0.32
-     - 334.72
-     - 334.70
-     - +0.02
-   * - ``scan_out[0:15]``
-     - clock to output, earliest
-     - 380.20
-     - 380.40
-     - -0.20
-     - 225.92
-     - 226.11
-     - -0.19
-   * - ``scan_out[16]``
-     - clock to output, latest
-     - 202.31
-     - 202.21
-     - +0.10
-     - 111.41
-     - 111.36
-     - +0.05
-   * - ``scan_out[16]``
-     - clock to output, earliest
-     - 169.03
-     - 169.05
-     - -0.02
-     - 96.46
-     - 96.51
-     - -0.05
-   * - ``par_dn_*``
-     - setup to clk
-     - 19.43
-     - 19.39
-     - +0.04
-     - -12.02
-     - -12.01
-     - -0.01
-   * - ``par_dn_*``
-     - hold to clk
-     - 244.02
-     - 244.08
-     - -0.06
-     - 151.62
-     - 151.60
-     - +0.02
-   * - ``par_up_*``
-     - setup to clk
-     - -95.43
-     - -95.56
-     - +0.13
-     - -84.01
-     - -84.05
-     - +0.04
-   * - ``par_up_*``
-     - hold to clk
-     - 198.11
-     - 198.22
-     - -0.11
-     - 140.31
-     - 140.31
-     - +0.00
-   * - ``cha_up_*``
-     - setup to clk
-     - -23.46
-     - -23.55
-     - +0.09
-     - -54.87
-     - -54.92
-     - +0.05
-   * - ``cha_up_*``
-     - hold to clk
-     - 209.12
-     - 209.23
-     - -0.11
-     - 144.89
-     - 144.92
-     - -0.03
-   * - ``chb_up_*``
-     - setup to clk
-     - -20.05
-     - -20.19
-     - +0.14
-     - -55.06
-     - -55.08
-     - +0.02
-   * - ``chb_up_*``
-     - hold to clk
-     - 212.17
-     - 212.30
-     - -0.13
-     - 143.49
-     - 143.48
-     - +0.01
-   * - ``cha_dn_*``, ``chb_dn_*``, ``det_out_*``
-     - setup to clk
-     - 115.23
-     - 108.28
-     - +6.95
-     - 47.28
-     - 46.94
-     - +0.34
-   * - ``cha_dn_*``, ``chb_dn_*``, ``det_out_*``
-     - hold to clk
-     - 207.84
-     - 207.77
-     - +0.07
-     - 138.18
-     - 138.19
-     - -0.01
-   * - ``loc_in_*``
-     - setup to clk
-     - 169.50
-     - 169.42
+     - 496.99
+     - 496.91
      - +0.08
-     - 57.07
-     - 57.07
-     - +0.00
-   * - ``loc_in_*``
-     - hold to clk
-     - 227.83
-     - 227.94
-     - -0.11
-     - 143.53
-     - 143.61
-     - -0.08
-   * - ``fh_in_*``
-     - setup to clk
-     - 53.70
-     - 53.58
-     - +0.12
-     - 3.71
-     - 3.59
-     - +0.12
-   * - ``fh_in_*``
-     - hold to clk
-     - 228.10
-     - 228.16
-     - -0.06
-     - 148.50
-     - 148.52
-     - -0.02
-   * - ``apb_*``
-     - setup to apb_pclk
-     - 558.76
-     - 558.20
-     - +0.56
-     - 262.20
-     - 261.95
-     - +0.25
-   * - ``apb_*``
-     - hold to apb_pclk
-     - -3.19
-     - -3.36
-     - +0.17
-     - 10.65
-     - 10.63
-     - +0.02
-   * - ``scan_in[0:15]``
-     - setup to clk
-     - -67.77
-     - -67.85
-     - +0.08
-     - -65.21
-     - -65.23
-     - +0.02
-   * - ``scan_in[0:15]``
-     - hold to clk
-     - 239.39
-     - 239.54
-     - -0.15
-     - 144.76
-     - 144.76
-     - +0.00
-   * - ``scan_in[16]``
-     - setup to apb_pclk
-     - 39.35
-     - 39.37
-     - -0.02
-     - 12.32
-     - 12.32
-     - +0.00
-   * - ``scan_in[16]``
-     - hold to apb_pclk
-     - 5.92
-     - 5.89
+     - 285.62
+     - 285.59
      - +0.03
-     - 13.71
-     - 13.71
+   * - ``par_dn_ready``
+     - clock to output, earliest
+     - 421.08
+     - 421.04
+     - +0.04
+     - 248.00
+     - 248.11
+     - -0.11
+   * - ``cha_dn_*``
+     - clock to output, latest
+     - 534.77
+     - 534.43
+     - +0.34
+     - 309.16
+     - 308.88
+     - +0.28
+   * - ``cha_dn_*``
+     - clock to output, earliest
+     - 377.83
+     - 378.17
+     - -0.34
+     - 226.10
+     - 226.16
+     - -0.06
+   * - ``chb_dn_*``
+     - clock to output, latest
+     - 602.31
+     - 602.04
+     - +0.27
+     - 330.35
+     - 330.27
+     - +0.08
+   * - ``chb_dn_*``
+     - clock to output, earliest
+     - 368.62
+     - 368.61
+     - +0.01
+     - 219.34
+     - 219.56
+     - -0.22
+   * - ``cha_up_*``, ``chb_up_*``
+     - clock to output, latest
+     - 519.19
+     - 519.22
+     - -0.03
+     - 299.80
+     - 299.89
+     - -0.09
+   * - ``cha_up_*``, ``chb_up_*``
+     - clock to output, earliest
+     - 419.99
+     - 419.86
+     - +0.13
+     - 244.53
+     - 244.67
+     - -0.14
+   * - ``det_out_*``
+     - clock to output, latest
+     - 515.45
+     - 514.89
+     - +0.56
+     - 286.88
+     - 286.72
+     - +0.16
+   * - ``det_out_*``
+     - clock to output, earliest
+     - 374.52
+     - 374.56
+     - -0.04
+     - 219.89
+     - 219.89
+     - +0.00
+   * - ``fh_out_*``
+     - clock to output, latest
+     - 497.28
+     - 497.43
+     - -0.15
+     - 281.74
+     - 281.79
+     - -0.05
+   * - ``fh_out_*``
+     - clock to output, earliest
+     - 364.95
+     - 365.09
+     - -0.14
+     - 212.21
+     - 212.29
+     - -0.08
+   * - ``loc_in_ready``
+     - clock to output, latest
+     - 514.41
+     - 514.22
+     - +0.19
+     - 290.09
+     - 289.98
+     - +0.11
+   * - ``loc_in_ready``
+     - clock to output, earliest
+     - 430.73
+     - 430.80
+     - -0.07
+     - 250.86
+     - 250.93
+     - -0.07
+   * - ``apb_*``
+     - clock to output, latest
+     - 266.45
+     - 266.07
+     - +0.38
+     - 136.28
+     - 136.16
+     - +0.12
+   * - ``apb_*``
+     - clock to output, earliest
+     - 181.25
+     - 181.29
+     - -0.04
+     - 99.33
+     - 99.37
+     - -0.04
+   * - ``scan_out[0:15]``
+     - clock to output, latest
+     - 551.50
+     - 551.52
+     - -0.02
+     - 326.89
+     - 326.81
+     - +0.08
+   * - ``scan_out[0:15]``
+     - clock to output, earliest
+     - 376.48
+     - 376.76
+     - -0.28
+     - 222.81
+     - 222.98
+     - -0.17
+   * - ``scan_out[16]``
+     - clock to output, latest
+     - 201.59
+     - 201.45
+     - +0.14
+     - 112.62
+     - 112.56
+     - +0.06
+   * - ``scan_out[16]``
+     - clock to output, earliest
+     - 168.65
+     - 168.64
+     - +0.01
+     - 97.77
+     - 97.81
+     - -0.04
+   * - ``par_dn_*``
+     - setup to clk
+     - -12.98
+     - -12.97
+     - -0.01
+     - -29.86
+     - -29.82
+     - -0.04
+   * - ``par_dn_*``
+     - hold to clk
+     - 234.40
+     - 234.35
+     - +0.05
+     - 153.65
+     - 153.63
+     - +0.02
+   * - ``par_up_*``
+     - setup to clk
+     - -95.56
+     - -95.48
+     - -0.08
+     - -77.74
+     - -77.75
+     - +0.01
+   * - ``par_up_*``
+     - hold to clk
+     - 214.77
+     - 214.66
+     - +0.11
+     - 145.18
+     - 145.23
+     - -0.05
+   * - ``cha_up_*``
+     - setup to clk
+     - -31.60
+     - -31.51
+     - -0.09
+     - -56.34
+     - -56.37
+     - +0.03
+   * - ``cha_up_*``
+     - hold to clk
+     - 202.58
+     - 202.57
+     - +0.01
+     - 141.60
+     - 141.64
+     - -0.04
+   * - ``chb_up_*``
+     - setup to clk
+     - -35.35
+     - -35.32
+     - -0.03
+     - -60.04
+     - -60.07
+     - +0.03
+   * - ``chb_up_*``
+     - hold to clk
+     - 219.49
+     - 219.38
+     - +0.11
+     - 148.03
+     - 148.04
+     - -0.01
+   * - ``cha_dn_*``, ``chb_dn_*``, ``det_out_*``
+     - setup to clk
+     - 106.35
+     - 106.42
+     - -0.07
+     - 34.87
+     - 34.81
+     - +0.06
+   * - ``cha_dn_*``, ``chb_dn_*``, ``det_out_*``
+     - hold to clk
+     - 187.12
+     - 186.91
+     - +0.21
+     - 131.02
+     - 131.06
+     - -0.04
+   * - ``loc_in_*``
+     - setup to clk
+     - 87.34
+     - 87.40
+     - -0.06
+     - 29.93
+     - 29.89
+     - +0.04
+   * - ``loc_in_*``
+     - hold to clk
+     - 218.62
+     - 218.58
+     - +0.04
+     - 144.45
+     - 144.49
+     - -0.04
+   * - ``fh_in_*``
+     - setup to clk
+     - 23.60
+     - 23.65
+     - -0.05
+     - -11.02
+     - -11.07
+     - +0.05
+   * - ``fh_in_*``
+     - hold to clk
+     - 227.06
+     - 227.05
+     - +0.01
+     - 148.63
+     - 148.70
+     - -0.07
+   * - ``apb_*``
+     - setup to apb_pclk
+     - 485.41
+     - 485.36
+     - +0.05
+     - 223.15
+     - 223.14
+     - +0.01
+   * - ``apb_*``
+     - hold to apb_pclk
+     - -20.02
+     - -20.04
+     - +0.02
+     - 5.22
+     - 5.23
+     - -0.01
+   * - ``scan_in[0:15]``
+     - setup to clk
+     - -40.51
+     - -40.48
+     - -0.03
+     - -51.99
+     - -51.96
+     - -0.03
+   * - ``scan_in[0:15]``
+     - hold to clk
+     - 240.42
+     - 240.20
+     - +0.22
+     - 152.73
+     - 152.75
+     - -0.02
+   * - ``scan_in[16]``
+     - setup to apb_pclk
+     - 38.81
+     - 38.82
+     - -0.01
+     - 8.28
+     - 8.28
+     - +0.00
+   * - ``scan_in[16]``
+     - hold to apb_pclk
+     - 4.85
+     - 4.82
+     - +0.03
+     - 15.53
+     - 15.53
      - +0.00
    * - ``rst_n``
      - setup to clk
-     - -238.72
-     - -238.77
-     - +0.05
-     - -153.03
-     - -153.09
-     - +0.06
+     - -241.44
+     - -241.33
+     - -0.11
+     - -151.82
+     - -151.85
+     - +0.03
    * - ``rst_n``
      - hold to clk
      - none
@@ -966,12 +983,12 @@ on the safe side, and the target fails where one is optimistic by more than 2 ps
      - -
    * - ``apb_presetn``
      - setup to apb_pclk
-     - -30.89
-     - -30.86
-     - -0.03
-     - -22.90
-     - -22.91
-     - +0.01
+     - -31.68
+     - -31.66
+     - -0.02
+     - -24.71
+     - -24.70
+     - -0.01
    * - ``apb_presetn``
      - hold to apb_pclk
      - none
@@ -981,10 +998,12 @@ on the safe side, and the target fails where one is optimistic by more than 2 ps
      - none
      - -
 
-All values are in ps. Every row but one agrees within 0.6 ps. The model of the downstream readies
-(``cha_dn_ready``, ``chb_dn_ready``, ``det_out_ready``) asks 7 ps more setup at SS than the flat
-layout does, and at FF it agrees. That errs on the safe side,
-and we have not isolated its cause. The resets have no hold row, since their hold is false in the
+All values are in ps, and every row agrees within 0.6 ps. The model of the downstream readies
+(``cha_dn_ready``, ``chb_dn_ready``, ``det_out_ready``) asks 106.35 ps of setup at SS, against
+106.42 ps in flat timing. Release 1.0's model asked 7 ps more there. The layout tool's timer adds
+a delay where two inputs of one gate on one net switch together, as the select of a skid buffer's
+output multiplexer does, and sign-off and OpenSTA add none. ``tools/views.tcl`` turns that delay
+off for the model sessions. The resets have no hold row, since their hold is false in the
 constraints and the models leave it out.
 
 Abstract
@@ -996,13 +1015,13 @@ Abstract
    * - Item
      - In ``scrubbird.lef``
    * - Macro
-     - ``scrubbird``, class ``BLOCK``, 277.776 x 173.61 um
+     - ``scrubbird``, class ``BLOCK``, 257.472 x 160.92 um
    * - Pins
      - 3,411: 3,409 signal pins (1,714 inputs, 1,695 outputs) and 2 supply pins
    * - Signal pin layers
      - M4 (568), M5 (1,140), M6 (564), M7 (1,137)
    * - Supply pins
-     - ``VDD`` (power, 12 shapes on M9), ``VSS`` (ground, 13 shapes on M9)
+     - ``VDD`` (power, 11 shapes on M9), ``VSS`` (ground, 12 shapes on M9)
    * - Obstructions
      - M1 to M9 and the threshold layers LVTN, LVTP, RVTN and RVTP, each over the whole outline
 
