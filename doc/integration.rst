@@ -423,8 +423,8 @@ cells.
 Every input of a group is tied low, the flop's data and clock pins too, and the outputs are open.
 The gates and ties are marked dont_touch, so that repair and fill leave them alone. The flop is
 not, because the clock tree builder stops on a dont_touch cell. Its clock pin lies on no clock
-net and it is not a scan flop, so neither the tree nor the scan chains take it in. All 506 cells reach
-the routed layout with their masters and connections unchanged. Sign-off's structure and
+net and it is not a scan flop, so neither the tree nor the scan chains take it in. All 506 cells
+reach the routed layout with their masters and connections unchanged. Sign-off's structure and
 equivalence checks and its comparison with the RTL need no entry for the spares.
 
 A metal-only change takes the nearest group with the kinds it needs. The inputs that it uses are
