@@ -770,6 +770,6 @@ for two mutants of release 1.0's draw that release 1.1's draw no longer holds.
      - The core clears and captures every third cycle while no request is seen or the acknowledge
        is high. The last request's clear mask acts again until the next request, and APB loads a
        copy only a few core cycles old.
-     - Caught by ``test=staggered`` in release 1.0's draw. Its clear trials take the copy age and the single action of a
-       clear from :doc:`interface` (Registers), and check each read during the drops against the
-       strays that the clear left.
+     - Caught by ``test=staggered`` in release 1.0's draw. Its clear trials take the copy age and
+       the single action of a clear from :doc:`interface` (Registers), and check each read during
+       the drops against the strays that the clear left.
