@@ -134,6 +134,27 @@ header table. The fronthaul inputs, the worst in ``route_03``, no longer appear.
 path is 11th (+11.3 ps, write data into child A's bank 0), an estimate.
 
 =========  =========================================================  ============================
+Slack      Ten worst hold endpoints at SS (func and shift alike)      Path
+=========  =========================================================  ============================
++24.0 ps   ``u_child_b.u_headers.g_entry[60].stored[17]`` (SI)        from ``u_reduction.sum_flit``
++25.4 ps   ``u_child_b.u_queue.g_entry[4].payload[186]`` (SI)         from ``u_skid_det.write_pointer``
++27.5 ps   ``u_child_b.u_queue.g_entry[10].payload[111]`` (SI)        from ``u_reduction.operand_b``
++28.2 ps   ``u_child_b.u_queue.g_entry[3].payload[63]`` (SI)          from ``u_skid_det.occupancy``
++29.8 ps   ``u_broadcast.u_skid_b.out_flit[274]`` (SI)                from ``u_ingress.flit_r1``
++34.2 ps   ``u_broadcast.u_skid_det.out_flit[205]`` (SI)              from ``scan_in[12]``
++34.3 ps   ``u_child_b.u_queue.g_entry[3].payload[115]`` (SI)         from ``u_reduction.operand_b``
++34.3 ps   ``u_broadcast.edge_flit[162]`` (SI)                        from ``u_skid_a.out_flit``
++35.4 ps   ``u_broadcast.centre_flit[218]``                           from ``u_broadcast.edge_flit``
++36.0 ps   ``u_child_b.u_queue.g_entry[2].payload[6]`` (SI)           from ``u_reduction.operand_b``
+=========  =========================================================  ============================
+
+At SS the scan paths lead. Nine of the ten end on a scan input, most of them where a chain steps
+from the reduction or the detector's skid buffer into a gated entry of child B's queue or header
+table, whose clock comes through the entry's gate. In release 1.0 the port registers led at SS
+too (+18.0 ps, ``loc_in_flit[157]``), and in release 1.1 the first one holds +39.4 ps there
+(``par_dn_flit[148]``).
+
+=========  =========================================================  ============================
 Slack      Ten worst setup endpoints at SS (func)                     Path
 =========  =========================================================  ============================
 +57.0 ps   ``u_broadcast.u_skid_b.out_flit[161]``                     from ``chb_dn_ready``
