@@ -144,3 +144,12 @@ own estimate otherwise. ``signoff.csv`` was renewed once for release 1.1, by ``s
      - 8 edges, free tracks
      - 0
      - 11,942
+   * - `release_1_1 <release_1_1.rst>`_
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of ``cc63481``, the commit
+       of release 1.1, SIGNOFF PASS with the release bars
+     - +57.0
+     - 0
+     - +6.8 (FF)
+     - 8 edges, free tracks
+     - 0
+     - 11,942
