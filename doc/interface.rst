@@ -255,7 +255,7 @@ accesses are decoded (``apb_paddr[1:0]`` is ignored).
      - 0x0000_0001
      - [0] pending, [1] loaded, [2] header_mismatch, [3] drop_a, [4] drop_b, [5] link_a_up,
        [6] link_b_up, [7] parent_link_up, [8] link_a_lost, [9] link_b_lost, [10]
-       parent_link_lost.
+       parent_link_lost, [11] config_refused.
    * - 0x010
      - MISMATCH_COUNT
      - RO
@@ -275,6 +275,14 @@ and bit 4 ``DROP_COUNT[31:16]``. Other bits of a STATUS write are ignored.
 An access ends with ``apb_pslverr`` high, and a write then has no effect, for an unmapped address,
 a write to ID, RUNNING, MISMATCH_COUNT or DROP_COUNT, and a CONFIG write with role 3 or a batch
 size outside 32 to 64. A read of an unmapped address returns 0.
+
+A bridge between the host and the block need not forward ``apb_pslverr``, so a refused CONFIG
+write also sets ``config_refused`` (STATUS bit 11), which software can read later. The bit is
+set at the end of every CONFIG write that ends with ``apb_pslverr`` high, and only then. It is
+cleared by a STATUS write with bit 11 at 1 and by the APB reset. Accepted CONFIG writes, reads,
+STATUS writes with bit 11 at 0 and the refused accesses to other addresses leave it as it is.
+Unlike the other sticky bits it lives on the APB side, so the read that follows the refused write
+already shows it, with no snapshot delay, and a core reset leaves it.
 
 The sticky bits and counters live in the core domain. APB reads a copy that a snapshot handshake
 refreshes continuously. A read returns the values that the core held at one moment between eight
@@ -305,6 +313,10 @@ Where requests meet
    * - A CONFIG write while the core runs
      - ``CONFIG`` changes at once and ``pending`` rises. ``RUNNING`` changes at the next core
        reset.
+   * - A refused CONFIG write while ``config_refused`` is already 1
+     - The bit stays 1. The write has no other effect.
+   * - A STATUS write with bit 11 at 1 while ``config_refused`` is 0
+     - The bit stays 0. The write's other bits clear the core's sticky bits as usual.
    * - A CONFIG write in the APB cycle in which the configuration offer is captured
      - The offer takes the value from before the write. The core loads that value, and
        ``pending`` then shows the difference.
@@ -324,12 +336,13 @@ Resets
 
 A core reset alone (``rst_n`` low, ``apb_presetn`` high) flushes every core-side store and register,
 drops ``loc_in_ready``, ``par_dn_ready``, every valid output but ``fh_out_valid`` and both link
-levels, and clears the core's sticky bits and counters. When it ends, the core reloads its
+levels, and clears the core's sticky bits and counters, but not ``config_refused``, which is
+on the APB side. When it ends, the core reloads its
 configuration from ``CONFIG``, and only then accepts transfers. The fronthaul crossing runs on
 through it.
 
-An APB reset alone (``apb_presetn`` low, ``rst_n`` high) returns ``CONFIG`` to its default and
-holds ``apb_pready`` low. The core keeps running on its copy, and after the reset ``STATUS`` shows
+An APB reset alone (``apb_presetn`` low, ``rst_n`` high) returns ``CONFIG`` to its default,
+clears ``config_refused`` and holds ``apb_pready`` low. The core keeps running on its copy, and after the reset ``STATUS`` shows
 ``pending`` whenever ``CONFIG`` differs from ``RUNNING``.
 
 Each reset pin asserts its domain's reset at once and releases it at the second rising clock

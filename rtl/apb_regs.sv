@@ -55,6 +55,7 @@ module apb_regs (
   logic [5:0]  clear_pending;
   logic [5:0]  write_clear;
   logic [53:0] snapshot_copy;
+  logic        config_refused;
 
   logic        capture;
   logic        complete;
@@ -135,7 +136,7 @@ module apb_regs (
   assign pending = ~loaded_seen | (config_fields != offer);
   assign config_value = {9'b0, batch_size, 7'b0, scale, 2'b0, child_b_enable, child_a_enable, 2'b0, role};
   assign running_value = loaded_seen ? {1'b1, 8'b0, offer[11:5], 7'b0, offer[4], 2'b0, offer[3], offer[2], 2'b0, offer[1:0]} : 32'b0;
-  assign status_value = {21'b0, snapshot_copy[5:3], parent_seen, link_b_seen, link_a_seen, snapshot_copy[2:0], loaded_seen, pending};
+  assign status_value = {20'b0, config_refused, snapshot_copy[5:3], parent_seen, link_b_seen, link_a_seen, snapshot_copy[2:0], loaded_seen, pending};
 
   always_comb begin
     read_value = 32'b0;
@@ -198,6 +199,20 @@ module apb_regs (
       child_b_enable <= pwdata[5];
       scale <= pwdata[8];
       batch_size <= pwdata[22:16];
+    end
+  end
+
+  // refused CONFIG writes
+  // The mark is kept on the APB side for software behind a bridge that drops apb_pslverr. It is
+  // built from spare cells in a metal-only change, and the spare flop has no reset pin, so its
+  // reset is synchronous like that of every other APB register.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      config_refused <= 1'b0;
+    end else if (complete && pwrite && select_config && pslverr) begin
+      config_refused <= 1'b1;
+    end else if (write_done && select_status && pwdata[11]) begin
+      config_refused <= 1'b0;
     end
   end
 
