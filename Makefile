@@ -25,6 +25,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include model/murphi/model.mk
+include scripts/docs.mk
 
 bench:
 	signoff run signoff/scrubbird.toml --only design,bench --out build/signoff_bench

@@ -32,14 +32,14 @@ Fixes: the outline was sized again from this placement (run place_02), each link
 pins now sit in the middle of its flit bits, and the stitcher moves the nearest flop without
 a crossing to the end of the chain.
 
-================================  ==========  ==========
-Figure                            place_01    place_02
-================================  ==========  ==========
-die (um)                          308.4x192.8 277.8x173.6
-utilization                       35.7%       44.1%
-worst functional slack (ps)       -51.1       -15.6
-chain 16 ends on a crossing       yes         no
-================================  ==========  ==========
+================================  ============  ============
+Figure                            place_01      place_02
+================================  ============  ============
+die (um)                          308.4x192.8   277.8x173.6
+utilization                       35.7%         44.1%
+worst functional slack (ps)       -51.1         -15.6
+chain 16 ends on a crossing       yes           no
+================================  ============  ============
 
 With ``scan_en`` free in the flow's SDC, the enable tree was timed against the clock and
 missed by 222 ps into the APB flops (a path bounded by the 889 ps crossing limit). Those paths

@@ -14,24 +14,24 @@ extracted parasitics and 5% OCV, and the clocks, port budgets, constraints and e
     PASS  routing      6 of 6 items passed
     PASS  lvs          7 of 7 items passed
 
-==============================  ==========  ==============================
-Figure                          Measured    Limit
-==============================  ==========  ==============================
-setup slack, func SS            +57.5 ps    >= 0
-setup slack, shift SS           +123.2 ps   >= 0
-hold slack, func and shift FF   +1.7 ps     >= 0
-hold slack, func SS             +19.9 ps    >= 0
+==============================  ============  ================================
+Figure                          Measured      Limit
+==============================  ============  ================================
+setup slack, func SS            +57.5 ps      >= 0
+setup slack, shift SS           +123.2 ps     >= 0
+hold slack, func and shift FF   +1.7 ps       >= 0
+hold slack, func SS             +19.9 ps      >= 0
 clock skew                      20.4 ps
-port skew to the mean           11.7 ps     30 ps
+port skew to the mean           11.7 ps       30 ps
 clock latency, SS               262 ps
-clock slew                      29.5 ps     60 ps
-utilization                     46.1%       46%
-router violations               0           0
-DRC markers (judged)            1,240       0
-cells after synthesis           70,997      150,000 (1.5 x the planned size)
-mutants caught                  27 of 30    26
-lines and branches covered      100%, 99.1% 90%
-==============================  ==========  ==============================
+clock slew                      29.5 ps       60 ps
+utilization                     46.1%         46%
+router violations               0             0
+DRC markers (judged)            1,240         0
+cells after synthesis           70,997        150,000 (1.5 x the planned size)
+mutants caught                  27 of 30      26
+lines and branches covered      100%, 99.1%   90%
+==============================  ============  ================================
 
 The failures, each now a row in ``signoff/pending``:
 

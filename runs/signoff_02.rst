@@ -51,30 +51,30 @@ Report excerpt
 Figures
 -------
 
-==================================  ==================  ===================  ==============
-Figure                              signoff_01          signoff_02           Limit
-==================================  ==================  ===================  ==============
-setup slack, func SS                +57.5 ps            +38.9 ps             >= 0
-setup slack, shift SS               +123.2 ps           +153.5 ps            >= 0
-hold slack, func and shift FF       +1.7 ps             +7.2 ps              >= 0
-hold slack, func and shift SS       +19.9 ps            +18.0 ps             >= 0
+==================================  ==================  ==================================  ==============
+Figure                              signoff_01          signoff_02                          Limit
+==================================  ==================  ==================================  ==============
+setup slack, func SS                +57.5 ps            +38.9 ps                            >= 0
+setup slack, shift SS               +123.2 ps           +153.5 ps                           >= 0
+hold slack, func and shift FF       +1.7 ps             +7.2 ps                             >= 0
+hold slack, func and shift SS       +19.9 ps            +18.0 ps                            >= 0
 TNS, setup and hold                 0                   0
 clock skew                          20.4 ps             18.8 ps
-port skew to the mean               11.7 ps             12.4 ps              30 ps
+port skew to the mean               11.7 ps             12.4 ps                             30 ps
 clock latency, SS                   262 ps              279 ps
-clock slew                          29.5 ps             26.5 ps              60 ps
-utilization                         46.1%               45.4%                46%
+clock slew                          29.5 ps             26.5 ps                             60 ps
+utilization                         46.1%               45.4%                               46%
 cell area                           14,991 um2          14,662 um2
-router violations                   0                   0                    0
-DRC markers, judged rules           1,240               0                    0
-DRC markers, stock rules            not recorded        54,174               not judged
+router violations                   0                   0                                   0
+DRC markers, judged rules           1,240               0                                   0
+DRC markers, stock rules            not recorded        54,174                              not judged
 LVS                                 pass                pass (opens, shorts, ports, wells)
-static IR drop, VDD and VSS         not measured        1.12%, 0.94%         3%
-power, workload window (TT)         not measured        88.2 mW              none
-cells after synthesis               70,997              70,997               150,000
-mutants caught                      27 of 30            27 of 30             26
-lines and branches covered          100%, 99.1%         100%, 99.1%          90%
-==================================  ==================  ===================  ==============
+static IR drop, VDD and VSS         not measured        1.12%, 0.94%                        3%
+power, workload window (TT)         not measured        88.2 mW                             none
+cells after synthesis               70,997              70,997                              150,000
+mutants caught                      27 of 30            27 of 30                            26
+lines and branches covered          100%, 99.1%         100%, 99.1%                         90%
+==================================  ==================  ==================================  ==============
 
 Power splits into 13.5 mW of clock, 33.6 mW sequential, 16.1 mW combinational and 25.1 mW in
 the four SRAMs (their Liberty and the specification's 3 mW each), with 0.59 mW of leakage. The
