@@ -25,6 +25,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include model/murphi/model.mk
+include eco/eco.mk
 include scripts/docs.mk
 
 bench:
@@ -41,7 +42,8 @@ ci:
 # so that the views time the layout as sign-off did. Each model is written in a session of its own,
 # from constraints without the port drivers, so that each carries its own clock-to-output times.
 VIEWS := $(BUILD)/views
-FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+SIGNOFF_FINAL = $(ECO_FINAL)
+FINAL_ODB = $(ECO_RESULTS)/6_final.odb
 SIGNOFF_OUT := $(BUILD)/signoff/scrubbird
 SIGNOFF_SPEF_ss := $(SIGNOFF_OUT)/parasitics/SS.spef
 SIGNOFF_SPEF_ff := $(SIGNOFF_OUT)/parasitics/FF.spef
@@ -62,10 +64,10 @@ views:
 	for spef in $(SIGNOFF_SPEF_ss) $(SIGNOFF_SPEF_ff); do \
 	  test -s $$spef || { echo "views: sign-off's parasitics $$spef are missing; the views are built after a sign-off run on this layout (make signoff)"; exit 1; }; \
 	done
-	grep -q "$$(sha256sum < $(FLOW_FINAL)/scrubbird.def | cut -d' ' -f1)" $(SIGNOFF_OUT)/report.json \
+	grep -q "$$(sha256sum < $(SIGNOFF_FINAL)/scrubbird.def | cut -d' ' -f1)" $(SIGNOFF_OUT)/report.json \
 	  || { echo "views: $(SIGNOFF_OUT) comes from a sign-off run on another layout"; exit 1; }
 	mkdir -p $(VIEWS)
-	LEF_FILES="$(FLOW_LEFS)" DEF=$(FLOW_FINAL)/scrubbird.def LIB_FILES_ss="$(VIEW_LIBS_ss)" LIB_FILES_ff="$(VIEW_LIBS_ff)" \
+	LEF_FILES="$(FLOW_LEFS)" DEF=$(SIGNOFF_FINAL)/scrubbird.def LIB_FILES_ss="$(VIEW_LIBS_ss)" LIB_FILES_ff="$(VIEW_LIBS_ff)" \
 	  SPEF_ss=$(SIGNOFF_SPEF_ss) SPEF_ff=$(SIGNOFF_SPEF_ff) SDC_FILES="$(VIEW_SDC_FILES)" OUT_DIR=$(VIEWS) \
 	  openroad -no_init -threads $(VIEW_THREADS) -exit scripts/write_handoff_sdc.tcl > $(VIEWS)/sdc.log 2>&1 \
 	  || { tail -20 $(VIEWS)/sdc.log; exit 1; }
@@ -79,8 +81,8 @@ views:
 	cp $(SIGNOFF_SPEF_ss) $(VIEWS)/scrubbird_ss.spef
 	cp $(SIGNOFF_SPEF_ff) $(VIEWS)/scrubbird_ff.spef
 	rm -f $(VIEWS)/scrubbird.spef
-	cp $(FLOW_FINAL)/scrubbird.gds $(VIEWS)/scrubbird.gds
-	DEF=$(FLOW_FINAL)/scrubbird.def PIN_FILE=$(VIEWS)/scrubbird.pins LEF_FILES="$(FLOW_LEFS)" \
+	cp $(SIGNOFF_FINAL)/scrubbird.gds $(VIEWS)/scrubbird.gds
+	DEF=$(SIGNOFF_FINAL)/scrubbird.def PIN_FILE=$(VIEWS)/scrubbird.pins LEF_FILES="$(FLOW_LEFS)" \
 	  openroad -no_init -exit scripts/write_pin_order.tcl > $(VIEWS)/pins.log 2>&1 || { tail -5 $(VIEWS)/pins.log; exit 1; }
 	ls $(VIEWS)
 
@@ -88,11 +90,15 @@ include scripts/readback.mk
 
 # Everything from a clean checkout to GDS, the whole sign-off run, the views from its parasitics,
 # their read-back and the own checks. SIGNOFF_FLAGS=--release adds the release bars.
+# Release 1.2 is signed off on release 1.1's layout, rebuilt from its commit, with the
+# metal-only patch of eco/. The new RTL's synthesized netlist is the one that equivalence
+# compares with, and the full flow from it (make flow-final) stays runnable.
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) --no-print-directory synth
-	$(MAKE) --no-print-directory flow-final
+	$(MAKE) --no-print-directory eco-base
+	$(MAKE) --no-print-directory eco
 	signoff run signoff/scrubbird.toml --out build/signoff/scrubbird $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory views-check
-	$(MAKE) --no-print-directory checks CHECK_NETLIST=$(FLOW_FINAL)/scrubbird.v TARGET_DEF=$(FLOW_FINAL)/scrubbird.def
+	$(MAKE) --no-print-directory checks CHECK_NETLIST=$(SIGNOFF_FINAL)/scrubbird.v TARGET_DEF=$(SIGNOFF_FINAL)/scrubbird.def

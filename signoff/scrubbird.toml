@@ -4,14 +4,26 @@ design = "design.json"
 patience = 3
 
 # The final layout's folder; a run on a saved copy gives -D final=FOLDER
+# Release 1.2's layout is release 1.1's with the metal-only patch of eco/.
 [vars]
-final = "build/flow/final"
+final = "build/eco/final"
 synth = "build/synth/scrubbird.v"
+base = "build/base_1_1/src/build/flow/final"
 
 [files]
 synth = "$synth"
 def = "$final/scrubbird.def"
 gds = "$final/scrubbird.gds"
+
+# Metal-only change against release 1.1's routed layout, rebuilt from its commit
+# The patch may change wires and vias on M1 to M7 and V1 to V6, which its nets need to reach the
+# spare cells' pins on M1 and apb_pwdata[11]'s pin on M7. Every other mask stays as it is.
+[frozen]
+start = "$base/scrubbird.def"
+keep = ["ports", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["V7", "M8", "V8", "M9", "V9", "Pad"]
+except = ["spare_1_flop"]
+reason = "spare_1_flop holds STATUS[11] and joins apb_pclk's tree as a new sink of leaf 5; no other cell of the tree changes"
 
 [[mode]]
 name = "func"
@@ -78,5 +90,5 @@ reason = "the clear mask is held while the synchronized request loads it in the 
 
 [[allow]]
 what = "unread_input"
-names = ["apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "apb_paddr[0]", "apb_paddr[1]"]
+names = ["apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "apb_paddr[0]", "apb_paddr[1]"]
 reason = "no register field sits at these write-data bits, and registers are addressed by word"

@@ -1,0 +1,6 @@
+# The patched DEF as a database for the flow's last stages
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+write_db $::env(ODB_FILE)
