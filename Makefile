@@ -24,6 +24,7 @@ FORCE:
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/bench_cases.mk
 include model/murphi/model.mk
 include eco/eco.mk
 include scripts/docs.mk

@@ -78,7 +78,8 @@
       "+test=mismatch",
       "+test=staggered",
       "+test=batch32",
-      "+test=skid_phases"
+      "+test=skid_phases",
+      "+test=refused"
     ]
   },
   "spec": "doc/spec.rst",

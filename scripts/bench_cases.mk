@@ -1,0 +1,56 @@
+# Bench runs against deliberately broken copies of the RTL
+# Included after scripts/checks.mk, whose bench_run and CHECKS_DIR it needs. Each copy holds
+# rtl/, tb/ and model/ of the project, and its run starts inside it, so that the relative source
+# names of bench_run find it.
+
+BENCH_CASES_DIR ?= $(CHECKS_DIR)/bench_cases
+bench_case_dir = $(abspath $(BENCH_CASES_DIR))/$(1)
+
+.PHONY: bench-cases bench-cases-bad check-refused check-refused-bad check-batch32 check-batch32-bad
+
+bench-cases: check-refused check-batch32
+bench-cases-bad: check-refused-bad check-batch32-bad
+checks-bad: bench-cases-bad
+
+# $(call bench_copy,NAME,PATCH): a fresh copy, with the patch applied when one is given
+bench_copy = rm -rf $(call bench_case_dir,$(1)) && mkdir -p $(call bench_case_dir,$(1)) \
+  && cp -r rtl tb model $(call bench_case_dir,$(1))/ \
+  $(if $(2),&& patch -s -d $(call bench_case_dir,$(1)) -p1 < $(2))
+
+# $(call bench_pass,NAME,TEST): PASS only when the run ends with BENCH PASS and exit status 0
+bench_pass = log=$(call bench_case_dir,$(1))/$(2).log; \
+  ( cd $(call bench_case_dir,$(1)) && $(call bench_run,scrubbird_tb,,+test=$(2),$$log) ); status=$$?; \
+  if test $$status -eq 0 && test "$$(tail -1 $$log)" = "BENCH PASS"; then echo "$(1): test=$(2): BENCH PASS: PASS"; \
+  else grep -m 3 "^BENCH ERROR\|Error" $$log; echo "$(1): test=$(2) exit status $$status: FAIL"; false; fi
+
+# $(call bench_catch,NAME,TEST,MESSAGE): PASS only when the run fails and MESSAGE begins one of
+# its errors
+bench_catch = log=$(call bench_case_dir,$(1))/$(2).log; \
+  ( cd $(call bench_case_dir,$(1)) && $(call bench_run,scrubbird_tb,,+test=$(2),$$log) ); status=$$?; \
+  caught=$$(grep -m 1 "^BENCH ERROR $(3)" $$log); \
+  if test $$status -ne 0 && test "$$(tail -1 $$log)" != "BENCH PASS" && test -n "$$caught"; \
+  then echo "$(1): test=$(2) caught it with $$caught: PASS"; \
+  else grep -m 3 "^BENCH" $$log; echo "$(1): test=$(2) exit status $$status, expected error missing: FAIL"; false; fi
+
+# config_refused
+check-refused:
+	@$(call bench_copy,refused_clean,)
+	@$(call bench_pass,refused_clean,refused)
+
+check-refused-bad: check-refused
+	@$(call bench_copy,refused_status_zero_clears,tests/cases/refused_status_zero_clears.patch)
+	@$(call bench_catch,refused_status_zero_clears,refused,refused: a STATUS write of 0: STATUS 0x[0-9a-f]* in the next transfer)
+	@$(call bench_copy,refused_core_reset_clears,tests/cases/refused_core_reset_clears.patch)
+	@$(call bench_catch,refused_core_reset_clears,refused,refused: STATUS after the core reset: read 0x[0-9a-f]* from 0x00c)
+	@$(call bench_copy,refused_id_write_sets,tests/cases/refused_id_write_sets.patch)
+	@$(call bench_catch,refused_id_write_sets,refused,refused: write to 0x000 with the bit clear: STATUS 0x[0-9a-f]* in the next transfer)
+
+# Early bank release at batch size 32. With 13 queue entries only the second stall of
+# test=batch32, with one slot unread, tells a rule that counts R one short from the real one.
+check-batch32:
+	@$(call bench_copy,batch32_clean,)
+	@$(call bench_pass,batch32_clean,batch32)
+
+check-batch32-bad: check-batch32
+	@$(call bench_copy,release_remaining_one_short,tests/cases/release_remaining_one_short.patch)
+	@$(call bench_catch,release_remaining_one_short,batch32,queue full with one slot unread: child 0 sent [0-9]* flits and got 6 credits)
