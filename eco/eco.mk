@@ -80,3 +80,23 @@ eco-picture: $(ECO_FINAL)/scrubbird.gds
 	test -s $(ECO)/patch_full.png
 	convert $(ECO)/patch_full.png -resize 1100x -colors 64 PNG8:$(ROOT)/doc/eco_patch.png
 	ls -l $(ROOT)/doc/eco_patch.png
+
+# Worst paths through the patch, in each mode at SS and FF, from the last sign-off run's parasitics
+ECO_PATHS := $(ECO)/paths
+.PHONY: eco-paths
+eco-paths:
+	mkdir -p $(ECO_PATHS)
+	for spef in $(SIGNOFF_SPEF_ss) $(SIGNOFF_SPEF_ff); do test -s $$spef || { echo "eco-paths: missing $$spef"; exit 1; }; done
+	run() { LEF_FILES="$(FLOW_LEFS)" DEF=$(SIGNOFF_FINAL)/scrubbird.def LIB_FILES="$$1" SPEF_FILE=$$2 \
+	    SDC_FILE=$(ROOT)/constraints/scrubbird_$$3.sdc REPORT=$(ECO_PATHS)/$$3_$$4.rpt \
+	    openroad -no_init -exit $(ROOT)/eco/patch_paths.tcl > $(ECO_PATHS)/$$3_$$4.log 2>&1; }; \
+	run "$(VIEW_LIBS_ss)" $(SIGNOFF_SPEF_ss) func ss & run "$(VIEW_LIBS_ff)" $(SIGNOFF_SPEF_ff) func ff & \
+	run "$(VIEW_LIBS_ss)" $(SIGNOFF_SPEF_ss) shift ss & run "$(VIEW_LIBS_ff)" $(SIGNOFF_SPEF_ff) shift ff & \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	test $$status -eq 0 || { tail -5 $(ECO_PATHS)/*.log; echo "eco-paths: a timer session failed"; exit 1; }
+	for report in $(ECO_PATHS)/*.rpt; do \
+	  awk '/^== /{sections++; if (section && !paths) bad=1; section=1; paths=0} /^Startpoint/{paths++} \
+	    END {exit !(sections == 6 && paths && !bad)}' $$report && ! grep -q "No paths found" $$report \
+	    || { echo "eco-paths: $$report lacks a path"; exit 1; }; \
+	done
+	grep -H "slack (" $(ECO_PATHS)/*.rpt
