@@ -286,7 +286,9 @@ already shows it, with no snapshot delay, and a core reset leaves it.
 
 The sticky bits and counters live in the core domain. APB reads a copy that a snapshot handshake
 refreshes continuously. A read returns the values that the core held at one moment between eight
-and two APB cycles before the read's setup phase begins, never a fresher copy. A clear acts once in
+and two APB cycles before the read's setup phase begins, never a fresher copy. While the core is
+in reset the handshake stops, and a read returns the last copy taken before the reset until the
+handshake runs again after the reset ends. A clear acts once in
 the core domain, within six APB cycles after its write completes, and an event in any later core
 cycle sets its bit and counts again.
 

@@ -422,11 +422,13 @@ runs of the real protocol, and the rest come from the broken variants. Cases 3,
    31 overwrites the unread slot. The testbench holds ``loc_in_valid`` low in
    that state for 50 cycles. No credit may leave until slot 31's read is
    presented, and when the local source resumes it must get the right operand
-   for that slot. The testbench stops the local source where a queue of 14
-   entries leaves one slot unread. At 13 entries two slots are unread, so a
-   rule that counts R one short no longer releases the bank during the stall
-   and ``test=batch32`` passes a copy with that rule. ``test=skid_phases`` still
-   fails on it, with wrong sums at the downstream ports.
+   for that slot. The testbench stops the local source twice. The first stall,
+   placed where a queue of 14 entries leaves one slot unread, leaves two unread
+   at 13 entries, so a rule that counts R one short does not release the bank
+   there. The second stall, one slot later, leaves slot 127 of batch 3 as the
+   only unread slot of the 13-entry queue, and ``test=batch32`` fails there on a
+   copy with that rule (``make check-batch32-bad``), as ``test=skid_phases``
+   does with wrong sums at the downstream ports.
 5. Queue depth and throughput. With all-MF traffic, child partners at the
    minimum latency and the local source always valid, a queue two entries short
    of LOOP + RMAX idles once per batch. The workload run must sustain one flit
