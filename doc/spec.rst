@@ -447,6 +447,14 @@ until that copy is loaded. The running copy is readable over APB, and ``STATUS.p
 when the APB registers differ from it. Writes to ``CONFIG`` while the core runs take effect at the
 next core reset.
 
+A ``CONFIG`` write with role 3 or a batch size outside 32 to 64 is refused with ``apb_pslverr``.
+Since an APB bridge between the host and the block need not forward the error, the refusal also
+sets ``STATUS.config_refused`` (bit 11), which stays set until software writes 1 to it or the APB
+side is reset. The bit is an APB register, set at the end of the refused access, so the next read
+shows it. It is the only sticky bit on the APB side, which is why a core reset leaves it, while
+the core's sticky bits reach APB through the snapshot and clear with the core. :doc:`interface`
+(Registers) gives the exact rule.
+
 Clocks and resets
 -----------------
 
@@ -496,8 +504,12 @@ Floorplan
 The outline is a 1.6:1 rectangle with its long edges north and south. It is fixed at RTL freeze
 from 46% utilization of the measured cell and macro area, including scan, clock tree and repair.
 
-The RTL of release 1.1 is frozen at commit e035d82, the last of the area recovery described under
-Size below. Release 1.0 was frozen at commit 0c59f02. Later RTL changes need a reason from a
+The RTL of release 1.2 is frozen at commit ea8f28d, which adds ``STATUS.config_refused`` (Roles
+and configuration above) for software behind a bridge that drops ``apb_pslverr``. Release 1.2
+keeps release 1.1's outline and base layers, and its layout is a metal-only change of release
+1.1's (Metal-only change of release 1.2 below). The RTL of release 1.1 is frozen at commit
+e035d82, the last of the area recovery described under Size below. Release 1.0 was frozen at
+commit 0c59f02. Later RTL changes need a reason from a
 report, a review finding or a failing test, named in their commit. The outline of release 1.1 was
 derived from the measured areas of its first full pass (layout run ``route_01``), which had a core
 sized from the detailed placement with 500 um2 allowed for the clock tree and hold repair. That
@@ -672,6 +684,66 @@ Every other register holds state of its own, and the instantiated clock gates st
 their enable is constant. The count now lies below the requirements' 50,000, and the planned size
 is corrected to 41,000 cells. Nothing was added to reach a size. Note that the locked limits give
 100,000 as the planned size, against which the synthesized netlist may hold 150,000 cells.
+
+Metal-only change of release 1.2
+--------------------------------
+
+Release 1.2 builds ``STATUS.config_refused`` from the spare cells of release 1.1's routed layout,
+as a block gets a change after tape-out. Every cell stays where it is, fill included, and only
+metal and vias change. ``make eco-base`` first builds release 1.1 again from its commit
+(cc63481), in a folder of its own, and stops unless its final DEF has the SHA-256 of release 1.1's
+(``eco/base_1_1.sha256``). ``make eco`` then applies the change list (``eco/change_list.tcl``) to
+that DEF and routes the changed nets.
+
+The new bit needs a set term, a clear term, a reset and a read path into ``prdata[11]``. The
+release 1.1 netlist already has most of the terms as nets of the APB block, so the patch taps
+them. The spare flop has no reset pin and only an inverted output, so the RTL resets the bit
+synchronously and the patch builds the next state around ``QN``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Logic
+     - Spare
+   * - port buffer of ``apb_pwdata[11]``
+     - buffer
+     - ``spare_1_buf``
+   * - refused write (complete, ``pwrite``, ``pslverr``)
+     - ``~(pready & penable & psel)`` and ``~(pwrite & pslverr)`` into a NOR2
+     - ``spare_0_nand2``, ``spare_1_nand2``, ``spare_0_nor2``
+   * - bit kept (no clear)
+     - ``~((STATUS write done & pwdata[11]) | QN)``
+     - ``spare_1_aoi21``
+   * - next state, inverted
+     - ``~(refused write & select_config | kept)``
+     - ``spare_0_aoi21``
+   * - next state
+     - ``~(reset | next state inverted)``
+     - ``spare_1_nor2``
+   * - the bit
+     - ``DFFHQNx1`` on leaf 5 of ``apb_pclk``
+     - ``spare_1_flop``
+   * - read of bit 11
+     - ``~((~STATUS read captured | QN) & ~old next)``, in front of ``prdata[11]``'s D pin
+     - ``spare_0_inv_0``, ``spare_0_oai21``
+
+Groups 1 and 0 are the two groups nearest the APB block, 11.5 and 21.5 um from its centre, and
+a group has one gate of each kind, so the patch takes gates from both. Their distances to the
+logic they join are in the change list. The flop hangs on the leaf net that clocks its nearest
+APB registers (5.7 to 9.6 um away), so its clock arrives with theirs.
+
+The router moves the wires of every net that it may route, and near the port registers with the
+thinnest hold margin that would cost more than the patch. So every net outside the change list
+has its wires turned into special wires of the same shapes for the routing session, which the
+router keeps and routes around, and only the 23 nets of the change list are routed. Their new
+wires are then spliced into release 1.1's DEF, whose cells, pins and other nets stay as they are
+to the character (``eco/splice_def.py`` fails otherwise). The flow's final report and GDS merge
+then run on the patched layout. The sign-off configuration's ``[frozen]`` table holds the result
+to release 1.1's rebuilt DEF: ports, base layers, clock tree (with the new flop as its only
+change), pins, pin order, outline, and the wires and vias from V7 up. The masks of release 1.2 are
+therefore M1 to M7 and V1 to V6, which the patch needs to reach the spare cells' pins on M1 and
+``apb_pwdata[11]``'s pin on M7.
 
 Verification
 ------------
