@@ -1,9 +1,11 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements, before design work and again later. Each
-finding below has its failing case, its severity, the fix or the reason for none, and the test or
-run that covers it. Findings S1 and S2 come from the second review.
+The plan was reviewed twice against the requirements, before design work and again later, and
+the plan of release 1.2 once more against the interface document, the spare cell notes, the
+sign-off configuration and the bench. Each finding below has its failing case, its severity, the
+fix or the reason for none, and the test or run that covers it. Findings S1 and S2 come from the
+second review, and E1 to E5 from the review of release 1.2's plan.
 
 .. list-table::
    :header-rows: 1
@@ -125,3 +127,38 @@ run that covers it. Findings S1 and S2 come from the second review.
        1.1 has 13.
      - sequencer pipeline model at the depth bound and below it, ``test=workload`` sustained
        figure
+   * - E1
+     - The plan held STATUS bits 0 to 10 unchanged around every new test, but an accepted CONFIG
+       write raises ``pending``, a core reset clears the core's sticky bits and an APB reset
+       returns CONFIG to its default.
+     - medium
+     - Bits 0 to 10 are checked against :doc:`interface` around each test, not held constant.
+     - bench run ``test=refused``
+   * - E2
+     - The new tests as an extra bench would not count at a release, so the release run would
+       never simulate the new bit and its mutants would meet only masked STATUS reads.
+     - high
+     - The tests go into the bench's own runs, and every STATUS check holds bit 11 as well.
+     - bench, gatesim, coverage and mutants of the release run
+   * - E3
+     - Destroying and rerouting the touched nets lets the router move neighbours and clock trunks,
+       near the port registers with the thinnest hold margin, and the changed masks grow wider than
+       the patch.
+     - high
+     - Only the change list's nets are routed, every other net's wires held as special wires. The
+       frozen check's nets rerouted must equal the change list's nets, and the masks from V7 up
+       are kept under ``layers``.
+     - sign-off ``frozen`` check (23 nets rerouted, the 23 of the change list)
+   * - E4
+     - A byte-identity check of the rebuilt base had no committed digest to compare with.
+     - medium
+     - The SHA-256 of release 1.1's final DEF is committed in ``eco/``, and ``make eco-base``
+       fails on any other.
+     - ``make eco-base``
+   * - E5
+     - ``apb_pwdata[11]``, which the clear needs, has no cell on it in release 1.1 and is listed
+       as an unread input.
+     - medium
+     - A spare buffer becomes its port buffer, its hold at FF is checked, and it leaves the
+       unread-input list.
+     - sign-off ``electrical`` and ``structure`` checks, ``make eco-paths`` (hold at FF)
