@@ -16,7 +16,8 @@ The three skid peak figures were added by a partial run with ``--record`` after 
 command samples (101 of 504 in release 1.0, 89 of 442 in release 1.1), and figures that rest on the
 SRAM's typical timing view or its abstract are estimates, as each record says. The record `area_01
 <area_01.rst>`_ is no layout run and has no row. It splits the cells and the workload power of
-release_1_0 by module. The ``route`` runs of release 1.1 give the area of the floorplan check
+release_1_0 by module. Nor does `hold_01 <hold_01.rst>`_, which counts the hold buffers of release
+1.1's layout by the class of path they sit on and gives their causes. The ``route`` runs of release 1.1 give the area of the floorplan check
 (cells, taps and spares), and their WNS is sign-off's where its timing checks ran and the flow's
 own estimate otherwise. ``signoff.csv`` was renewed once for release 1.1, by ``signoff_04``.
 
