@@ -1,16 +1,17 @@
 # Read-back of the hand-off views, as the die integrator takes them
-# Needs the views of the top Makefile (VIEWS, VIEW_LIBS_ss, VIEW_LIBS_ff, SIGNOFF_OUT) and FLOW_FINAL.
+# Needs the views of the top Makefile (VIEWS, VIEW_LIBS_ss, VIEW_LIBS_ff, SIGNOFF_OUT, SIGNOFF_FINAL).
 
 READBACK := $(VIEWS)/readback
 PYTHON ?= python3
 STA ?= sta
 
 # Slack against sign-off
-# The hand-off SDC counts the port budgets from one register for both corners, where sign-off
-# took the register nearest the mean at each corner. The two agree at the mean within hundredths
-# of a picosecond (see the SDC's comments), but their early and late arrivals can differ by some
-# tenths, and the port paths move by as much. 2 ps, a fifth of a percent of the core period,
-# covers that with room. Anything larger is a fault of the views.
+# The hand-off SDC counts the port budgets from one register for both corners, taken among the
+# registers that no clock gate clocks, where sign-off took the register nearest the mean at each
+# corner. The hand-off's reference lies within half a picosecond of the mean (see the SDC's
+# comments), but its clock passes no gate, and its early and late arrivals lie up to 2 ps inside
+# those of sign-off's references. The port paths move by as much (test_mode in shift at SS).
+# 2 ps is a fifth of a percent of the core period, and anything larger is a fault of the views.
 READBACK_TOLERANCE_PS ?= 2
 
 # Liberty models against flat timing
@@ -23,9 +24,11 @@ MODEL_TOLERANCE_PS ?= 2
 views-check: views-timing views-ports views-lef views-pins
 
 # Each mode and corner in a timer session of its own, four at a time
-# The shift mode is timed twice: with the kit's Liberty as it ships, which leaves the registers
-# behind the clock gates untimed, and with the clock gates' arcs made unconditional in a run-time
-# copy. Only the second is held to sign-off's figures.
+# The shift mode is timed twice: with the kit's Liberty as it ships, and with the clock gates'
+# arcs made unconditional in a run-time copy, the same change that sign-off's timing makes. With
+# scan_en at 1 the kit's gates pass no rising edge, so the first leaves the registers behind them
+# untimed, and the ports whose paths start or end there. Only the second is held to sign-off's
+# figures, and both must clock the port budgets' reference pins.
 READBACK_LIBS = $(READBACK)/liberty
 READBACK_SEQ_LIBS = $(foreach lib,$(VIEW_LIBS_ss) $(VIEW_LIBS_ff),$(if $(findstring _SEQ_,$(notdir $(lib))),$(lib)))
 readback_libs = $(foreach lib,$(VIEW_LIBS_$(1)),$(if $(findstring _SEQ_,$(notdir $(lib))),$(READBACK_LIBS)/$(notdir $(lib:.gz=)),$(lib)))
@@ -85,7 +88,7 @@ views-lef:
 
 views-pins:
 	@mkdir -p $(READBACK)
-	$(PYTHON) scripts/pin_views.py check $(VIEWS)/scrubbird.pins $(VIEWS)/scrubbird.lef $(FLOW_FINAL)/scrubbird.def \
+	$(PYTHON) scripts/pin_views.py check $(VIEWS)/scrubbird.pins $(VIEWS)/scrubbird.lef $(SIGNOFF_FINAL)/scrubbird.def \
 	  | tee $(READBACK)/pins.txt; exit $${PIPESTATUS[0]}
 
 # The pin check must fail on a damaged copy of the pin order file.
@@ -93,7 +96,7 @@ views-check-bad:
 	@mkdir -p $(READBACK)
 	sed -f tests/cases/pin_order_damaged.sed $(VIEWS)/scrubbird.pins > $(READBACK)/damaged.pins
 	! cmp -s $(VIEWS)/scrubbird.pins $(READBACK)/damaged.pins
-	! $(PYTHON) scripts/pin_views.py check $(READBACK)/damaged.pins $(VIEWS)/scrubbird.lef $(FLOW_FINAL)/scrubbird.def \
+	! $(PYTHON) scripts/pin_views.py check $(READBACK)/damaged.pins $(VIEWS)/scrubbird.lef $(SIGNOFF_FINAL)/scrubbird.def \
 	  > $(READBACK)/damaged.txt
 	grep "^FAIL" $(READBACK)/damaged.txt
 	for expected in "north edge's order differs" "loc_in_valid is on M4 in the pin order file" \

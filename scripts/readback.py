@@ -50,10 +50,25 @@ def timing(report, folder, tolerance):
                 ("shift, kit's Liberty", "ss", "shift_ss_kit", False),
                 ("shift, kit's Liberty", "ff", "shift_ff_kit", False))
     rows = []
+    clock_rows = []
     faults = []
     for label, corner, name, held in sessions:
         mode = label.split(",")[0]
         result = read_result(pathlib.Path(folder) / f"{name}.txt")
+        # Every session must clock the port budgets' reference pins. Registers that a clock reaches
+        # with no rising edge are allowed only where the session is not held to sign-off.
+        stopped = int(result["stopped_registers"])
+        unclocked = int(result["unclocked_references"])
+        if unclocked:
+            status = "MISSING"
+            faults.append(f"{label} {corner.upper()}: {unclocked} of {int(result['reference_pins'])} reference pins "
+                          "see no rising edge of their clock")
+        elif stopped and held:
+            status = "MISMATCH"
+            faults.append(f"{label} {corner.upper()}: {stopped} registers see no rising clock edge")
+        else:
+            status = "ok" if not stopped else "registers stopped, not held"
+        clock_rows.append((label, corner.upper(), str(stopped), str(unclocked), status))
         for check in ("setup", "hold"):
             key = f"{check}_slack_{mode}_{corner.upper()}_ns"
             if key not in figures:
@@ -78,6 +93,9 @@ def timing(report, folder, tolerance):
                          f"{difference:+.2f}", status))
     print(f"read-back against {report}, tolerance {tolerance:g} ps")
     print_table(("mode", "corner", "check", "slack ps", "TNS ps", "sign-off ps", "difference", ""), rows)
+    print("clock arrivals")
+    print_table(("mode", "corner", "registers without a rising clock edge", "reference pins without one", ""),
+                clock_rows)
     for fault in faults:
         print(f"FAIL: {fault}")
     print(f"read-back timing: {'FAIL' if faults else 'PASS'}")

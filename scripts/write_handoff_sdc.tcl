@@ -27,31 +27,92 @@ set clock_tree_built 1
 source [lindex $sdc_files 0]
 
 # Reference pins
-# at_mean_arrival takes the register whose clock pin lies nearest the mean at both corners.
-# Its distance from the mean is our own measurement, midway between early and late arrival.
+# Each clock's reference is the register clock pin nearest the mean at both corners, among the
+# registers that no clock gate clocks. The kit's clock gates pass the clock only under a condition,
+# and OpenSTA with scan_en held at 1 passes no rising edge through them, so a reference behind one
+# would leave the port budgets of the shift mode without a clock.
 proc pin_latency {pin clock corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
-  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+  if {![regexp "\\($clock \\^\\) r (-?\[0-9\]\[0-9.\]*):(-?\[0-9\]\[0-9.\]*)" $text -> early late]} {
     error "no rising arrival of $clock at [get_full_name $pin] at $corner"
   }
   expr {($early + $late) / 2.0}
 }
 
+# Rising-edge register clock pins, without the SRAMs, as the mean counts them
+proc register_clock_pins {clock} {
+  set registers {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {![get_property $cell is_macro] && ![get_property $cell is_memory]} {
+      dict set registers [get_full_name $pin] 1
+    }
+  }
+  return $registers
+}
+
+# Those that the clock's source port reaches upright through buffers and inverters alone
+proc ungated_clock_pins {clock registers} {
+  set found {}
+  set nets {}
+  foreach source [get_property [get_clocks $clock] sources] {
+    set net [get_nets -quiet [get_full_name $source]]
+    if {![llength $net] || [get_full_name $source] ni [lmap port [get_ports -quiet -of_objects $net] { get_full_name $port }]} {
+      error "$clock: no net of the same name on its source port [get_full_name $source]"
+    }
+    lappend nets [list $net 0]
+  }
+  while {[llength $nets]} {
+    set next {}
+    foreach entry $nets {
+      lassign $entry net inverted
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        set master [get_lib_cells -of_objects $cell]
+        set inverter [get_property $master is_inverter]
+        if {[get_property $master is_buffer] || $inverter} {
+          foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+            lappend next [list [get_nets -of_objects $output] [expr {$inverted ^ $inverter}]]
+          }
+        } elseif {!$inverted && [dict exists $registers [get_full_name $pin]]} {
+          lappend found $pin
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
 set references {}
 foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
-  set words [at_mean_arrival $clock]
-  if {[llength $words] != 4} {
-    error "$clock has no reference pin; is the clock tree in the layout?"
-  }
-  set pin [lindex $words 3]
-  set name [get_full_name $pin]
-  set offsets {}
+  set means {}
   foreach corner $corners {
-    set mean [mean_clock_arrival $clock $corner]
-    set latency [pin_latency $pin $clock $corner]
-    lappend offsets $corner [expr {$latency - $mean}]
-    puts [format "reference %s %s %s mean %.3f latency %.3f offset %.3f ps" $clock $name $corner $mean $latency \
-      [expr {$latency - $mean}]]
+    dict set means $corner [mean_clock_arrival $clock $corner]
+  }
+  set registers [register_clock_pins $clock]
+  set pins [ungated_clock_pins $clock $registers]
+  set ranked {}
+  foreach pin $pins {
+    set offsets {}
+    set distance 0
+    foreach corner $corners {
+      set offset [expr {[pin_latency $pin $clock $corner] - [dict get $means $corner]}]
+      lappend offsets $corner $offset
+      set distance [expr {max($distance, abs($offset))}]
+    }
+    lappend ranked [list $distance [get_full_name $pin] $offsets]
+  }
+  if {![llength $ranked]} {
+    error "$clock reaches no register through buffers and inverters alone; is the clock tree in the layout?"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] distance name offsets
+  puts "reference $clock: [llength $ranked] of [dict size $registers] rising-edge registers with no clock gate"
+  foreach corner $corners {
+    set mean [dict get $means $corner]
+    set offset [dict get $offsets $corner]
+    puts [format "reference %s %s %s mean %.3f latency %.3f offset %.3f ps" $clock $name $corner $mean \
+      [expr {$mean + $offset}] $offset]
   }
   dict set references $clock [list $name $offsets]
 }
@@ -136,7 +197,9 @@ proc reference {clock} {
   lassign [dict get $::references $clock] name offsets
   if {![llength [lsearch -all $::pending "*budgets count from*"]]} {
     lappend ::pending "# At the die the neighbour's registers are balanced to the same mean arrival, and each clock's"
-    lappend ::pending "# reference is the register clock pin nearest that mean in the signed-off layout."
+    lappend ::pending "# reference is the register clock pin nearest that mean in the signed-off layout, among the"
+    lappend ::pending "# registers that no clock gate clocks. OpenSTA passes no rising edge through the kit's clock"
+    lappend ::pending "# gates while scan_en is held at 1, and the ports keep their reference then."
   }
   set distances [lmap corner {ss ff} object {"the mean" "it"} {
     set offset [dict get $offsets $corner]
