@@ -12,13 +12,13 @@ scrubbird,bench_uplink_latency_cycles,4
 scrubbird,cell_area_um2,11941.7
 scrubbird,core_area_um2,39643.6
 scrubbird,die_area_um2,41432.4
-scrubbird,excepted_endpoints,2270
+scrubbird,excepted_endpoints,2276
 scrubbird,exceptions,17
 scrubbird,hold_slack_ns,0.006827
 scrubbird,max_delays_ns,0.889
 scrubbird,period_ns,0.889
-scrubbird,power_mw,64.1314
-scrubbird,setup_slack_ns,0.057043
-scrubbird,synth_cells,41247
-scrubbird,timed_endpoints,97737
-scrubbird,wire_length_um,716131
+scrubbird,power_mw,64.1318
+scrubbird,setup_slack_ns,0.057311
+scrubbird,synth_cells,40867
+scrubbird,timed_endpoints,97739
+scrubbird,wire_length_um,716494
