@@ -3,19 +3,55 @@ Integration notes
 
 ``scrubbird`` is the tree all-reduce engine of one baseband die: a flat ASAP7 macro of 257.472 x
 160.92 um with four ``fakeram7_64x256`` SRAMs, a 1.125 GHz core clock and an APB register block on
-a clock of its own. These notes describe release 1.1 for the die integrator and for the software
+a clock of its own. These notes describe release 1.2 for the die integrator and for the software
 that configures the tree. The ports and registers are specified in :doc:`interface`, and the
 architecture in :doc:`spec`.
 
-The layout of release 1.1 is that of layout run ``route_05``
-(``runs/route_04_05_held_inputs.rst``), which the whole sign-off run ``signoff_04`` judged. The
-release run ``release_1_1``, a clean ``make signoff SIGNOFF_FLAGS=--release`` of the release
-commit, builds the same layout again and is to repeat the figures of ``signoff_04``. Each figure
-below names the run or file that it comes from. Release 1.0's figures, from ``release_1_0``
-(``runs/release_1_0.rst``), appear only where they are compared.
+The layout of release 1.2 is release 1.1's, rebuilt from commit cc63481, with a metal-only patch
+that builds ``STATUS.config_refused`` from spare cells (``make eco``, :doc:`spec`, Metal-only
+change of release 1.2). The whole sign-off run ``signoff_05`` judged it, and the release run
+``release_1_2``, a clean ``make signoff SIGNOFF_FLAGS=--release`` of the release commit, builds it
+again and is to repeat the figures of ``signoff_05``. Release 1.1's layout is that of layout run
+``route_05`` (``runs/route_04_05_held_inputs.rst``), judged by ``signoff_04`` and ``release_1_1``.
+Each figure below names the run or file that it comes from, and figures of the layout that the
+patch did not touch are release 1.1's.
 
-Changes since release 1.0
--------------------------
+Changes in release 1.2
+----------------------
+
+Release 1.2 adds one register bit, ``STATUS.config_refused`` (bit 11), which a refused CONFIG
+write sets so that software behind a bridge that drops ``apb_pslverr`` can still see the refusal
+(:doc:`interface`, Registers). Every other port, register, latency and link rule is release
+1.1's. The change is metal-only, so the die takes new masks for the metal and via layers that the
+patch needs, and keeps the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View or item
+     - Release 1.2 against release 1.1
+   * - Base layers (wells, diffusion, gate, V0) and every cell, fill included
+     - unchanged: 0 cells added, removed, resized or moved (sign-off ``frozen``)
+   * - Masks M1 to M7 and V1 to V6
+     - changed, on the 23 nets of the change list only
+   * - Masks V7, M8, V8, M9, V9
+     - unchanged, wires and vias alike
+   * - GDS, netlist, SPEF, timing models
+     - new, written from the patched layout
+   * - Outline, pins, pin order, LEF abstract
+     - unchanged
+   * - Clock tree
+     - unchanged but for one new sink on leaf 5 of ``apb_pclk``, the spare flop that holds the bit
+   * - ``apb_pwdata[11]``
+     - read, through the spare buffer ``spare_1_buf`` (unread in release 1.1)
+   * - Spare cells
+     - 10 of 460 used, 450 left (Spare cells below)
+   * - Hand-off SDC
+     - the port budgets of ``clk`` count from a register that no clock gate clocks
+       (Reference registers below)
+
+Changes in release 1.1
+----------------------
 
 Release 1.1 recovers area and power. The function, every port and register and every latency are
 those of release 1.0, and so are the edge assignments, the pin layers and the link rules below.
@@ -159,7 +195,7 @@ order.
      - The final netlist without taps, fillers and decaps.
    * - Parasitics
      - ``scrubbird_ss.spef``, ``scrubbird_ff.spef``
-     - Sign-off's own extraction of the layout in its whole run (``signoff_04``), one file for each
+     - Sign-off's own extraction of the layout in its whole run (``signoff_05``), one file for each
        corner. ASAP7 has one set of extraction rules, so the two files are equal.
    * - Timing models
      - ``scrubbird_ss.lib``, ``scrubbird_ff.lib``
@@ -266,8 +302,12 @@ Reference registers
 ~~~~~~~~~~~~~~~~~~~
 
 Sign-off finds the mean anew at each corner. The hand-off SDC names one register clock pin per
-clock as ``-reference_pin``, the one nearest the mean at SS and FF together, measured on
-sign-off's parasitics of both corners in one session. The figures are those of ``signoff_04``:
+clock as ``-reference_pin``, the one nearest the mean at SS and FF together among the registers
+that the clock port reaches through buffers and inverters alone, measured on sign-off's
+parasitics of both corners in one session. No clock gate stands before it, so a timer that holds
+``scan_en`` at 1 still sees its clock (Timing against sign-off below). Of the 22,765 registers of
+``clk``, 1,823 have no gate in front of them, and every register of ``apb_pclk`` has none. The
+figures are those of ``signoff_05``:
 
 .. list-table::
    :header-rows: 1
@@ -279,17 +319,21 @@ sign-off's parasitics of both corners in one session. The figures are those of `
      - Mean, FF
      - Pin from mean, FF
    * - ``clk``
-     - ``u_child_b.u_queue.g_entry[12].header[11]$_DFF_P_/CLK``
-     - 293.872 ps
-     - 0.018 ps late
+     - ``u_child_b.u_ingress.flit_r1[208]$_DFF_P_/CLK``
+     - 293.873 ps
+     - 0.255 ps early
      - 177.637 ps
-     - 0.013 ps early
+     - 0.398 ps late
    * - ``apb_pclk``
-     - ``u_apb.u_link_a_sync.stage2$_DFF_P_/CLK``
-     - 90.628 ps
-     - 0.002 ps late
-     - 51.309 ps
-     - 0.023 ps late
+     - ``u_apb.snapshot_copy[47]$_DFFE_PP_/CLK``
+     - 90.773 ps
+     - 0.009 ps late
+     - 51.441 ps
+     - 0.006 ps early
+
+Release 1.1's reference of ``clk`` was ``u_child_b.u_queue.g_entry[12].header[11]``, behind its
+entry's clock gate. The new bit's flop moved the mean of ``apb_pclk`` by 0.15 ps and with it the
+reference of that clock.
 
 The reference pin serves the block's own netlist, SPEF and SDC. At the die level the
 neighbour's port registers are balanced to the same mean, which is 294 ps after the edge at
@@ -403,8 +447,8 @@ the count is rounded up rather than leaving holes in the grid.
      - ``AO22x1_ASAP7_75t_R``
      - two-input multiplexer with an inverter, since the kit has no multiplexer cell
    * - ``spare_N_flop``
-     - ``DFFHQNx1_ASAP7_75t_L``
-     - flop, in the flavour of the design's flops
+     - ``DFFHQNx1_ASAP7_75t_R``
+     - flop
    * - ``spare_N_tiehi``
      - ``TIEHIx1_ASAP7_75t_R``
      - a constant one
@@ -427,12 +471,33 @@ net and it is not a scan flop, so neither the tree nor the scan chains take it i
 reach the routed layout with their masters and connections unchanged. Sign-off's structure and
 equivalence checks and its comparison with the RTL need no entry for the spares.
 
-A metal-only change takes the nearest group with the kinds it needs. The inputs that it uses are
-disconnected from ``spare_N_low`` and connected to their new nets, the output is connected, and
-only the changed nets are routed again, so the base layers stay as they are. A spare flop is
-clocked from the nearest leaf net of the clock tree. It then joins the tree as a new sink, which
-the ``clock_tree`` comparison of a ``[frozen]`` table reports and which has to be listed under
-``except`` with its reason.
+A metal-only change takes the nearest group with the kinds it needs. Release 1.2 took ten
+spares of groups 0 and 1, the two nearest the APB block, as ``eco/change_list.tcl`` lists with
+their functions and distances. 450 spares remain, and every group but these two is whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Used by release 1.2
+     - Left
+   * - 0 (x 14.6 to 16.8 um, y 15.1 to 15.4 um)
+     - ``nand2``, ``nor2``, ``aoi21``, ``inv_0``, ``oai21``
+     - ``inv_1``, ``buf``, ``ao22``, ``flop``, ``tiehi``
+   * - 1 (x 43.0 to 44.7 um, y 15.1 to 15.4 um)
+     - ``buf``, ``nand2``, ``nor2``, ``aoi21``, ``flop``
+     - ``inv_0``, ``inv_1``, ``oai21``, ``ao22``, ``tiehi``
+   * - the other 44
+     - none
+     - all ten
+
+The inputs that a change uses are disconnected from ``spare_N_low`` and connected to their new
+nets, the outputs are connected, and only the changed nets are routed again, with every other
+net's wires held, so the base layers stay as they are. A spare flop is clocked from the leaf net
+of its nearest registers. It then joins the tree as a new sink, which the ``clock_tree``
+comparison of a ``[frozen]`` table reports and which is listed under ``except`` with its reason.
+Release 1.2's patch follows these steps, and the next change can start from its layout in the
+same way.
 
 Links between dies
 ------------------
@@ -477,7 +542,7 @@ that started a batch without a credit.
 Power and IR drop
 -----------------
 
-Power was computed by ``signoff_04`` at the typical corner over the steady part of the bench's
+Power was computed by ``signoff_05`` (64.13 mW, release 1.1's ``signoff_04`` 64.13 mW) at the typical corner over the steady part of the bench's
 workload run (``test=workload``, 498.7 to 1,864.2 ns), in which the block sustains one flit per
 cycle:
 
@@ -503,7 +568,7 @@ load only when written. Leakage, which is part of the groups above, is 0.59 mW a
 releases. The activity comes from a simulation without cell delays, so glitch power is left out.
 The SRAM's share rests on its typical Liberty and is an estimate.
 
-Static IR drop in ``signoff_04`` is 1.13% (7.9 mV) on VDD, at the supply pin of child B's bank
+Static IR drop in ``signoff_05`` is 1.13% (7.9 mV) on VDD, as in ``signoff_04``, at the supply pin of child B's bank
 0, and 0.96% (6.7 mV) on VSS, at an SRAM clock buffer and a repair buffer beside child B's banks
 (x = 218.9 um, y = 79.9 um). In ``release_1_0`` it was 1.12% and 0.94%. It was computed at the
 workload's power with the supply fed ideally at all M9 pin shapes (11 for VDD, 12 for VSS) and
@@ -531,18 +596,22 @@ Read-back of the views
 ``make views-check`` reads the views as an integrator would, and ``make views-check-bad`` shows
 its pin check failing on a damaged copy of the pin order file. A part that cannot run (a missing
 file, an unread line, an empty report) fails. The figures below come from ``make views-check``
-on the views that ``make views`` wrote from the layout and parasitics of ``signoff_04``. The
-release run's own read-back is recorded in ``runs/release_1_1.rst``.
+on the views that ``make views`` wrote from the layout and parasitics of ``signoff_05``, except
+the table of Liberty models against flat timing, which is release 1.1's (``signoff_04``). On
+``signoff_05`` that comparison again passed, with all 92 rows within 2 ps. The release run's own
+read-back is recorded in ``runs/release_1_2.rst``.
 
 Timing against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Each mode and corner is timed in a new OpenSTA session from ``scrubbird.v``, the corner's SPEF,
 the mode's SDC, the kit's Liberty of the corner and the SRAM's. The target fails where a worst
-slack differs from sign-off's figure by more than 2 ps, or where TNS is not 0. The reference
-registers of sign-off and of the hand-off SDC agree at the mean within hundredths of a
-picosecond, but their early and late arrivals differ by some tenths, and a port path can move by
-up to 1 ps (``test_mode`` in ``shift`` at SS). 2 ps covers that with room.
+slack differs from sign-off's figure by more than 2 ps, where TNS is not 0, or where a reference
+pin sees no rising edge of its clock. The reference registers of sign-off and of the hand-off SDC
+agree at the mean within 0.4 ps. A register with no gate has a narrower spread of early and late
+arrival than the gated ones that sign-off picks, so a port path can move by up to 2 ps
+(``test_mode`` in ``shift`` at SS read +1.99 ps on release 1.1's views). The figures are those
+of ``make views-check`` on ``signoff_05``.
 
 .. list-table::
    :header-rows: 1
@@ -557,55 +626,56 @@ up to 1 ps (``test_mode`` in ``shift`` at SS). 2 ps covers that with room.
    * - ``func``
      - SS
      - 57.31
-     - 57.04
+     - 57.31
      - 24.03
      - 24.03
      - 0
    * - ``func``
      - FF
-     - 221.23
+     - 221.18
      - 221.13
-     - 6.90
+     - 7.67
      - 6.83
      - 0
    * - ``shift``
      - SS
-     - 88.93
-     - 87.94
+     - 89.92
+     - 90.04
      - 24.03
      - 24.03
      - 0
    * - ``shift``
      - FF
-     - 447.09
+     - 447.04
      - 446.99
-     - 6.90
+     - 7.67
      - 6.83
      - 0
    * - ``shift``, kit's Liberty as shipped
      - SS
-     - 417.55
-     - 87.94
+     - 89.92
+     - 90.04
      - 29.80
      - 24.03
      - 0
    * - ``shift``, kit's Liberty as shipped
      - FF
-     - 642.09
+     - 447.04
      - 446.99
-     - 11.30
+     - 7.67
      - 6.83
      - 0
 
 Note that the kit's clock gates (``ICGx*``) pass the clock only "when ENA or SE", and OpenSTA
 passes no rising edge through a gate whose SE is held at 1, as ``scan_en`` is in ``shift``. With
-the kit's files as they ship, the registers behind every clock gate go untimed in that mode. The
-reference pin of ``clk`` lies behind the gate of its queue entry
-(``u_child_b.u_queue.g_entry[12].u_gate.u_icg``), so the port paths on ``clk`` lose their
-reference too, and setup at SS reads 330 ps better than sign-off and hold 5.8 ps better. The held
-``shift`` rows therefore read a run-time copy of the kit's sequential Liberty whose gate arcs are
-unconditional (``scripts/clock_gate_arcs.sed``), and an integrator who times the netlist in
-``shift`` must do the same. The ``func`` rows read the kit's files unchanged.
+the kit's files as they ship, the 20,942 registers behind the clock gates go untimed in that mode.
+The port budgets keep their reference now, so setup agrees with sign-off in ``shift`` too, but
+hold at SS reads 5.8 ps better than sign-off, because its worst path (a scan step into a gated
+entry) is not timed, and 1,081 inputs and 805 outputs of the fronthaul, local, parent and scan
+ports have no timed path in ``shift``, since their first or last register is behind a gate. The
+held ``shift`` rows therefore read a run-time copy of the kit's sequential Liberty whose gate arcs
+are unconditional (``scripts/clock_gate_arcs.sed``), as sign-off does, and an integrator who
+times the netlist in ``shift`` must do the same. The ``func`` rows read the kit's files unchanged.
 
 Liberty models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1043,7 +1113,8 @@ Limits of the views
 * The SRAM has a typical timing view only, and an abstract without layout. Paths into and out of
   it, the SRAM's power, and DRC and LVS over it are estimates. Sign-off derates it by 10%, and DRC
   and LVS take it as its LEF pins.
-* The DRC deck of sign-off covered 89 of the die's 442 windows in ``signoff_04``. The kit has no
+* The DRC deck of sign-off covered 89 of the die's 442 windows in ``signoff_05``, and whether they
+  cover the patch's wires was not determined. The kit has no
   antenna rules, so antennas are unchecked, and no LVS deck, so sign-off traced the metal to the
   cells' pins without extracting devices.
 * The timing models are written in ``func`` only. The ``shift`` mode is timed on the netlist, the

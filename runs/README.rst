@@ -19,7 +19,9 @@ SRAM's typical timing view or its abstract are estimates, as each record says. T
 release_1_0 by module. Nor does `hold_01 <hold_01.rst>`_, which counts the hold buffers of release
 1.1's layout by the class of path they sit on and gives their causes. The ``route`` runs of release 1.1 give the area of the floorplan check
 (cells, taps and spares), and their WNS is sign-off's where its timing checks ran and the flow's
-own estimate otherwise. ``signoff.csv`` was renewed once for release 1.1, by ``signoff_04``.
+own estimate otherwise. ``signoff.csv`` was renewed once for release 1.1, by ``signoff_04``, and
+once for release 1.2, by ``signoff_05``, which judged the metal-only patch on release 1.1's
+layout. That patch changes no cell, so its area is release 1.1's.
 
 .. list-table::
    :header-rows: 1
@@ -152,5 +154,14 @@ own estimate otherwise. ``signoff.csv`` was renewed once for release 1.1, by ``s
      - 0
      - +6.8 (FF)
      - 8 edges, free tracks
+     - 0
+     - 11,942
+   * - `signoff_05 <signoff_05.rst>`_
+     - release 1.1's layout rebuilt from ``cc63481`` with the metal-only patch of release 1.2,
+       whole sign-off run with ``--record``, SIGNOFF PASS
+     - +57.3
+     - 0
+     - +6.8 (FF)
+     - 23 nets routed alone, no overflow
      - 0
      - 11,942
