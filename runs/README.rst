@@ -165,3 +165,12 @@ layout. That patch changes no cell, so its area is release 1.1's.
      - 23 nets routed alone, no overflow
      - 0
      - 11,942
+   * - `release_1_2 <release_1_2.rst>`_
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of ``fc56b45``, the commit
+       of release 1.2, SIGNOFF PASS with the release bars
+     - +57.3
+     - 0
+     - +6.8 (FF)
+     - 23 nets routed alone, no overflow
+     - 0
+     - 11,942
