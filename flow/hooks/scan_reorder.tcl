@@ -1,9 +1,10 @@
 # Scan chains in clock tree order
-# The chains were stitched by location before the tree existed, so neighbours in a chain often
-# hang on different leaf buffers, and every such shift path needed hold buffers for the skew and
-# derates between the leaves. Each chain keeps its flops, its first and its last flop, and is
-# walked again leaf by leaf: the leaf groups in nearest-neighbour order, and the flops of a group
-# the same way, starting from where the walk stands.
+# The chains were stitched by location before the tree existed. Each clock gate's flops hang on
+# their own branch below the gate, and a shift step from one gate's branch to another's carries
+# the early and late split of both branches, so it needs hold buffers. Each chain keeps its flops,
+# its first and its last flop, and is walked again gate group by gate group, and leaf by leaf
+# inside a group: the groups in nearest-neighbour order, and the flops of a leaf the same way,
+# starting from where the walk stands.
 
 set block [ord::get_db_block]
 
@@ -90,6 +91,65 @@ proc leaf_changes {flops} {
   return $changes
 }
 
+# The clock gate above a flop's leaf net, through buffers and inverters, or "" where none is
+proc clock_gate_of {flop} {
+  global gate_memo
+  set net [[$flop findITerm CLK] getNet]
+  set key [$net getName]
+  if {[info exists gate_memo($key)]} {
+    return $gate_memo($key)
+  }
+  set gate ""
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master_name [[$driver getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      set gate [$driver getName]
+      break
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master_name]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  set gate_memo($key) $gate
+  return $gate
+}
+
+proc gate_changes {flops} {
+  set changes 0
+  for {set i 1} {$i < [llength $flops]} {incr i} {
+    if {[clock_gate_of [lindex $flops $i]] ne [clock_gate_of [lindex $flops [expr {$i - 1}]]]} {
+      incr changes
+    }
+  }
+  return $changes
+}
+
+# Nearest group of a dictionary to a place, by its nearest member
+proc nearest_group {groups current} {
+  set best_group ""
+  set best_distance ""
+  dict for {name members} $groups {
+    foreach member $members {
+      set d [distance $current $member]
+      if {$best_distance eq "" || $d < $best_distance} {
+        set best_group $name
+        set best_distance $d
+      }
+    }
+  }
+  return $best_group
+}
+
 proc chain_length {flops} {
   set length 0
   for {set i 1} {$i < [llength $flops]} {incr i} {
@@ -99,6 +159,8 @@ proc chain_length {flops} {
 }
 
 set before_changes 0
+set before_gate_changes 0
+set after_gate_changes 0
 set after_changes 0
 set before_length 0
 set after_length 0
@@ -118,36 +180,36 @@ for {set index 0} {[set scan_in [$block findBTerm "scan_in\[$index\]"]] ne "NULL
     utl::error FLW 952 "chain $index ends at [$object getName]"
   }
   incr before_changes [leaf_changes $flops]
+  incr before_gate_changes [gate_changes $flops]
   incr before_length [chain_length $flops]
 
-  # New order: ends kept, the rest leaf group by leaf group
+  # New order: ends kept, the rest gate group by gate group and leaf by leaf
   set first [lindex $flops 0]
   set last [lindex $flops end]
-  set groups [dict create]
+  set gates [dict create]
   foreach flop [lrange $flops 1 end-1] {
-    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+    dict lappend gates [clock_gate_of $flop] $flop
   }
   set order [list $first]
   set current $first
-  while {[dict size $groups] > 0} {
-    set best_group ""
-    set best_distance ""
-    dict for {name members} $groups {
-      foreach flop $members {
-        set d [distance $current $flop]
-        if {$best_distance eq "" || $d < $best_distance} {
-          set best_group $name
-          set best_distance $d
-        }
-      }
+  while {[dict size $gates] > 0} {
+    set gate [nearest_group $gates $current]
+    set leaves [dict create]
+    foreach flop [dict get $gates $gate] {
+      dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
     }
-    set members [walk [dict get $groups $best_group] $current]
-    lappend order {*}$members
-    set current [lindex $members end]
-    dict unset groups $best_group
+    dict unset gates $gate
+    while {[dict size $leaves] > 0} {
+      set leaf [nearest_group $leaves $current]
+      set members [walk [dict get $leaves $leaf] $current]
+      lappend order {*}$members
+      set current [lindex $members end]
+      dict unset leaves $leaf
+    }
   }
   lappend order $last
   incr after_changes [leaf_changes $order]
+  incr after_gate_changes [gate_changes $order]
   incr after_length [chain_length $order]
 
   # Rewire: each SI straight onto the output of the flop before it
@@ -167,6 +229,7 @@ for {set index 0} {[set scan_in [$block findBTerm "scan_in\[$index\]"]] ne "NULL
     }
   }
 }
-utl::info FLW 953 "$index chains in tree order: leaf changes $before_changes to $after_changes,\
+utl::info FLW 953 "$index chains in tree order: gate changes $before_gate_changes to $after_gate_changes,\
+  leaf changes $before_changes to $after_changes,\
   flop-to-flop length [ord::dbu_to_microns $before_length] to [ord::dbu_to_microns $after_length] um,\
   $removed buffers removed"
