@@ -110,11 +110,49 @@ foreach entry $::sram_clock_pins {
 detailed_placement
 set_dont_touch [get_cells sram_clock_buffer_*]
 
+# Stage pairs on one tree net
+# The second gate of each pair takes the net that feeds the first.
+foreach pair $::stage_pairs {
+  lassign [lmap name $pair {[$block findInst $name] findITerm CLK}] first_clock second_clock
+  set shared [$first_clock getNet]
+  if {[$second_clock getNet] ne $shared} {
+    $second_clock disconnect
+    $second_clock connect $shared
+  }
+  utl::info FLW 946 "[join $pair { and }] clocked from [$shared getName]"
+}
+
+# Delay at the clock root
+# The die balances its neighbours to the block's mean clock arrival at the registers, which a new
+# tree does not keep by itself. A delay cell between the clock port and the root buffer moves
+# every sink by as much, and is chosen from the routed layout's mean against the die's figure.
+if {$::env(CLOCK_ROOT_DELAY_CELL) ne ""} {
+  set port_net [[$block findBTerm clk] getNet]
+  set root_inputs [lmap iterm [$port_net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+  if {[llength $root_inputs] != 1} {
+    utl::error FLW 948 "the clock port drives [llength $root_inputs] pins, not one root buffer"
+  }
+  set root_input [lindex $root_inputs 0]
+  set delay_cell [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_ROOT_DELAY_CELL)] clock_root_delay]
+  set delayed [odb::dbNet_create $block clock_root_delayed]
+  $delayed setSigType CLOCK
+  $root_input disconnect
+  [$delay_cell findITerm A] connect $port_net
+  [$delay_cell findITerm Y] connect $delayed
+  $root_input connect $delayed
+  lassign [[$root_input getInst] getLocation] x y
+  $delay_cell setLocation $x $y
+  $delay_cell setPlacementStatus PLACED
+  set_dont_touch [get_cells clock_root_delay]
+  utl::info FLW 949 "$::env(CLOCK_ROOT_DELAY_CELL) clock_root_delay ahead of [[$root_input getInst] getName]"
+}
+
 source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # Constraints again, now that port budgets can count from the tree's mean arrival
 set ::clock_tree_built 1
 source $::env(FLOW_CONSTRAINTS)
+source [file join [file dirname [info script]] hold_margins.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
