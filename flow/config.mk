@@ -67,10 +67,24 @@ export PLACE_DENSITY         ?= 0.60
 export PRE_CTS_TCL            = $(HOOKS)/cts_pre.tcl
 export POST_CTS_TCL           = $(HOOKS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Gates of the stage pairs, each pair fed from one tree net: the fronthaul's first and second stages
+export CLOCK_STAGE_PAIRS ?= u_fronthaul.g_half[0].u_first_gate,u_fronthaul.g_half[0].u_second_gate \
+  u_fronthaul.g_half[1].u_first_gate,u_fronthaul.g_half[1].u_second_gate \
+  u_local.u_gate,u_reduction.u_operand_gate
+export CLOCK_ROOT_DELAY_CELL ?= BUFx6f_ASAP7_75t_L
 
 # Timing repair, at the slow and the fast corner
-export HOLD_SLACK_MARGIN = 15
+# Hold margins by class (hold_margins.tcl): internal paths, input ports, and the fronthaul and
+# core scan inputs after global routing. The routed layout is then repaired to the floor that
+# sign-off must show, 6.8 ps, with 1.2 ps for the difference between the two extractions.
+export HOLD_SLACK_MARGIN      ?= 9
+export PORT_HOLD_MARGIN       ?= 12
+export HELD_INPUT_HOLD_MARGIN ?= 15
+export HOLD_ECO_MARGIN        ?= 8
 
+
+# Hold repair on the routed layout, ahead of the filler cells
+export PRE_FILLCELL_TCL = $(HOOKS)/hold_eco.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(HOOKS)/final_pre.tcl

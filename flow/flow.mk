@@ -56,20 +56,29 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 FLOW_HOOK_FILES = $(addprefix $(ROOT)/flow/hooks/,$(1))
 FLOW_STAGE_FILES_2 = $(FLOW_CONFIG) $(call FLOW_HOOK_FILES,macros.tcl pins.tcl pdn.tcl scan_swap.tcl)
 FLOW_STAGE_FILES_3 = $(call FLOW_HOOK_FILES,place_post.tcl scan_stitch.tcl spares.tcl)
-FLOW_STAGE_FILES_4 = $(call FLOW_HOOK_FILES,cts_pre.tcl cts_post.tcl scan_reorder.tcl)
-FLOW_STAGE_FILES_5 = $(call FLOW_HOOK_FILES,grt_post.tcl port_buffers.tcl)
+FLOW_STAGE_FILES_4 = $(call FLOW_HOOK_FILES,cts_pre.tcl cts_post.tcl scan_reorder.tcl hold_margins.tcl)
+FLOW_STAGE_FILES_5 = $(call FLOW_HOOK_FILES,grt_post.tcl port_buffers.tcl hold_margins.tcl)
+FLOW_STAGE_FILES_5_3 = $(call FLOW_HOOK_FILES,hold_eco.tcl)
 FLOW_STAGE_FILES_6 = $(call FLOW_HOOK_FILES,final_pre.tcl)
+FLOW_STAGES = 2 3 4 5 5_3 6
+# results that a stage's new inputs remove: its own and every later one
+FLOW_STAGE_LATER_2 = 2_* 3_* 4_* 5_* 6_*
+FLOW_STAGE_LATER_3 = 3_* 4_* 5_* 6_*
+FLOW_STAGE_LATER_4 = 4_* 5_* 6_*
+FLOW_STAGE_LATER_5 = 5_* 6_*
+FLOW_STAGE_LATER_5_3 = 5_3_* 5_route.* 6_*
+FLOW_STAGE_LATER_6 = 6_*
 FLOW_STAMPS = $(FLOW_WORK)/stamps
 
 flow-stamps:
 	@mkdir -p $(FLOW_STAMPS) $(FLOW_RESULTS)
-	@set -o pipefail; $(foreach stage,2 3 4 5 6,\
+	@set -o pipefail; $(foreach stage,$(FLOW_STAGES),\
 	  digest=$$({ cat $(FLOW_STAGE_FILES_$(stage)) && $(if $(filter 2,$(stage)),echo '$(OPENROAD_EXE) $(FLOW_MAKE)',true); } \
 	    | sha256sum) || exit 1; \
 	  if [ "$$digest" != "$$(cat $(FLOW_STAMPS)/$(stage) 2>/dev/null)" ]; then \
 	    echo "flow: new inputs of stage $(stage), its results and later ones removed"; \
 	    rm -f $(if $(filter 2,$(stage)),$(FLOW_RESULTS)/1_synth.*) \
-	      $(foreach later,$(shell seq $(stage) 6),$(FLOW_RESULTS)/$(later)_*); \
+	      $(addprefix $(FLOW_RESULTS)/,$(FLOW_STAGE_LATER_$(stage))); \
 	    echo "$$digest" > $(FLOW_STAMPS)/$(stage); \
 	  fi;)
 
@@ -130,6 +139,25 @@ flow-skew:
 	  $(FLOW_MAKE) run RUN_SCRIPT=$(ROOT)/scripts/clock_skew.tcl RUN_LOG_NAME_STEM=skew_$(SKEW_STAGE) \
 	  > $(FLOW_WORK)/skew_$(SKEW_STAGE).log 2>&1; status=$$?; \
 	  sed -n '/^Latency is/,$$p' $(FLOW_WORK)/skew_$(SKEW_STAGE).log; exit $$status
+
+# Mean clock arrivals of the final layout on sign-off's parasitics, against the figures that the
+# die is balanced to: release 1.2's hand-off (doc/integration.rst, Reference pins), within 5 ps.
+# clock-mean-bad asks the same layout for means 10 ps later, which the check must refuse.
+CLOCK_MEANS ?= clk 293.873 177.637 apb_pclk 90.773 51.441
+CLOCK_MEAN_WINDOW ?= 5
+CLOCK_MEAN_SPEF_DIR ?= $(BUILD)/signoff/scrubbird/parasitics
+.PHONY: clock-mean clock-mean-bad
+clock-mean:
+	for corner in SS FF; do test -s $(CLOCK_MEAN_SPEF_DIR)/$$corner.spef || { echo "clock-mean: missing $(CLOCK_MEAN_SPEF_DIR)/$$corner.spef"; exit 1; }; done
+	SKEW_SPEF_slow=$(CLOCK_MEAN_SPEF_DIR)/SS.spef SKEW_SPEF_fast=$(CLOCK_MEAN_SPEF_DIR)/FF.spef \
+	  SKEW_MEANS="$(CLOCK_MEANS)" SKEW_MEAN_WINDOW=$(CLOCK_MEAN_WINDOW) \
+	  $(MAKE) --no-print-directory flow-skew SKEW_STAGE=6_final SKEW_PARASITICS=signoff
+clock-mean-bad:
+	if $(MAKE) --no-print-directory clock-mean CLOCK_MEANS="$$(echo $(CLOCK_MEANS) | awk '{for (i = 1; i <= NF; i++) printf "%s ", (i % 3 == 1) ? $$i : $$i + 10}')" \
+	  > $(FLOW_WORK)/clock_mean_bad.log 2>&1; then echo "clock-mean-bad: means 10 ps off passed"; exit 1; fi
+	grep -q "^FAIL: the mean arrival of clk at slow" $(FLOW_WORK)/clock_mean_bad.log \
+	  || { tail -5 $(FLOW_WORK)/clock_mean_bad.log; echo "clock-mean-bad: failed for another reason"; exit 1; }
+	echo "clock-mean-bad: means 10 ps off refused: PASS"
 
 # A DEF beside each saved database
 FLOW_STAGE_DBS = 2_floorplan.odb 3_3_place_gp.odb 3_5_place_dp.odb 4_cts.odb 5_1_grt.odb 5_2_route.odb \

@@ -9,16 +9,15 @@ set_propagated_clock [all_clocks]
 
 # The fronthaul's first stage is clocked through its two gates, about 30 ps after the mean at
 # the fast corner, and the first flop of each scan chain can be a gated one too, so these inputs
-# have the least hold of all ports. Detailed routing then took up to 14 ps of the 15 ps margin
-# (+1.3 ps at sign-off). The flow asks 10 ps more hold of these inputs alone, which their setup
-# at SS can give.
+# have the least hold of all ports. Detailed routing then took up to 14 ps of a 15 ps margin
+# (+1.3 ps at sign-off), so they are asked HELD_INPUT_HOLD_MARGIN, which their setup at SS can give.
 set held_inputs [get_ports {fh_in_*}]
 foreach port [get_ports -filter "direction == input" {scan_in*}] {
   if {[get_full_name $port] ne "scan_in\[16\]"} {
     lappend held_inputs $port
   }
 }
-set_input_delay {*}$core_reference -min -10 $held_inputs
+source [file join [file dirname [info script]] hold_margins.tcl]
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
