@@ -9,10 +9,37 @@ set_propagated_clock [all_clocks]
 switch $::env(SKEW_PARASITICS) {
   placement      { estimate_parasitics -placement }
   global_routing { estimate_parasitics -global_routing }
-  extracted      { extract_parasitics -ext_model_file $::env(RCX_RULES) }
-  default        { error "SKEW_PARASITICS must be placement, global_routing or extracted" }
+  extracted {
+    # The timer sees an extraction only through a SPEF file.
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef_file [file join $::env(RESULTS_DIR) skew_$::env(SKEW_STAGE).spef]
+    write_spef $spef_file
+    foreach scene [sta::scenes] {
+      read_spef -corner [$scene name] $spef_file
+    }
+  }
+  signoff {
+    foreach scene [sta::scenes] {
+      set name [$scene name]
+      if {![info exists ::env(SKEW_SPEF_$name)] || ![file exists $::env(SKEW_SPEF_$name)]} {
+        error "SKEW_PARASITICS signoff needs SKEW_SPEF_$name, a sign-off run's parasitics of this layout"
+      }
+      read_spef -corner $name $::env(SKEW_SPEF_$name)
+    }
+  }
+  default        { error "SKEW_PARASITICS must be placement, global_routing, extracted or signoff" }
 }
 set window $::env(SKEW_WINDOW)
+
+# Mean arrivals that the die is balanced to, as clock, slow and fast figure in ps, with the
+# window they must keep (SKEW_MEANS and SKEW_MEAN_WINDOW, optional)
+set mean_targets [dict create]
+if {[info exists ::env(SKEW_MEANS)] && $::env(SKEW_MEANS) ne ""} {
+  foreach {clock_name slow fast} $::env(SKEW_MEANS) {
+    dict set mean_targets $clock_name [dict create slow $slow fast $fast]
+  }
+  set mean_window $::env(SKEW_MEAN_WINDOW)
+}
 
 # Clock latency of a register clock pin at one corner, midway between early and late
 proc clock_arrival {pin scene clock_name} {
@@ -88,6 +115,16 @@ foreach clock_name {clk apb_pclk} {
     set slew [tcl::mathfunc::max {*}[lmap pin $sinks {get_property $pin slew_max_rise}]]
     puts [format "%-9s %-6s %7d %9.1f %9.1f %9.1f %9.1f %7d %7.1f %8.1f" $clock_name $scene [llength $values] \
       $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $slew $port_count $low $high]
+    if {[dict exists $mean_targets $clock_name $scene]} {
+      set target [dict get $mean_targets $clock_name $scene]
+      set verdict [expr {abs($mean - $target) <= $mean_window ? "within" : "outside"}]
+      puts [format "mean of %s at %s: %.1f ps against %.1f ps, %+.1f ps, %s %.1f ps" $clock_name \
+        $scene $mean $target [expr {$mean - $target}] $verdict $mean_window]
+      if {$verdict eq "outside"} {
+        puts "FAIL: the mean arrival of $clock_name at $scene lies [format %.1f [expr {$mean - $target}]] ps from $target ps"
+        set status 1
+      }
+    }
     if {$outside > 0} {
       puts "FAIL: $outside port registers of $clock_name lie over $window ps from the mean in the $scene corner (earliest $low_pin, latest $high_pin)"
       set status 1
