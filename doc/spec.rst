@@ -845,3 +845,40 @@ for two mutants of release 1.0's draw that release 1.1's draw no longer holds.
      - Caught by ``test=staggered`` in release 1.0's draw. Its clear trials take the copy age and
        the single action of a clear from :doc:`interface` (Registers), and check each read during
        the drops against the strays that the clear left.
+
+Two hand-made mutants of the set term of ``STATUS.config_refused`` survive the bench (run
+``release_1_2``). One drops ``complete`` and the other drops ``pwrite``, and no legal
+transfer tells either from the RTL. ``pslverr`` is loaded in a setup phase or wait state and
+cleared when the access phase completes, and that phase follows at once with ``pready`` high, so
+``pslverr`` is never high outside a completing access. The block refuses a CONFIG access only when
+it is a write, and the address and ``pwrite`` hold from setup to access, so ``pwrite`` adds nothing
+either. ``make check-status-refused`` proves this (``formal/status_refused.sby``). It binds both
+mutated bits beside the real one into ``apb_regs`` and shows that each equals ``config_refused`` in
+every reachable state, with the APB reset free in every cycle after the first and every input from
+the core free, which covers core resets too. It assumes only the rules below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assumption
+     - Why it holds
+   * - The APB reset is asserted in the first cycle.
+     - ``apb_presetn`` is low at power-up.
+   * - While ``psel`` is high, ``penable`` is high only in the cycle after a setup phase or a wait
+       state.
+     - It is an APB rule. ``penable`` is free while ``psel`` is low, because a bridge may share it
+       among its slaves.
+   * - A setup phase or a wait state is followed by an access phase, unless the APB side is in
+       reset in that cycle.
+     - It is an APB rule, and a master reset with the block may abandon its transfer.
+   * - In the access phase ``paddr``, ``pwrite`` and ``pwdata`` keep their values from the setup
+       phase.
+     - It is an APB rule. The proof also passes without it for ``pwdata``.
+
+A cover run (``formal/status_refused_cover.sby``) finds a refused CONFIG write that sets the bit
+under the same rules, so the proof is not vacuous. ``make check-status-refused-bad``
+passes only when three copies fail. Without the access phase rule, a refused CONFIG write is
+followed by a second setup phase, where the bit without ``complete`` is set and the real one is
+not. With ``pwrite`` free, the refused write's access phase comes as a read, and the bit without
+``pwrite`` is set. With a rule added that admits no write in an access phase, the proof still
+passes, but the cover run finds no refused write and fails.

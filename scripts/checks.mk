@@ -6,11 +6,12 @@ PYTHON ?= python3
 
 .PHONY: checks checks-bad check-scan check-scan-bad check-x check-x-netlist check-x-bad \
   check-targets check-targets-bad check-skid check-skid-bad check-levels-bad check-queue-depth check-queue-depth-bad \
-  check-sequencer check-sequencer-bad check-queue check-queue-bad
+  check-sequencer check-sequencer-bad check-queue check-queue-bad check-status-refused check-status-refused-bad
 
-checks: check-scan check-x check-x-netlist check-targets check-skid check-queue-depth check-sequencer check-queue
+checks: check-scan check-x check-x-netlist check-targets check-skid check-queue-depth check-sequencer check-queue \
+  check-status-refused
 checks-bad: check-scan-bad check-x-bad check-targets-bad check-skid-bad check-levels-bad check-queue-depth-bad \
-  check-sequencer-bad check-queue-bad
+  check-sequencer-bad check-queue-bad check-status-refused-bad
 
 # kit cell models
 # The kit gives RVT models only, so each flavour gets a run-time copy with its own cell names.
@@ -271,6 +272,48 @@ check-queue-bad:
 	  sed -n "$${line:-0}p" formal/queue_occupancy.sv | grep -q "assert (spare\[child\] != 5'd0)" \
 	  || { echo "the failed assertion is not the claim's spare operand"; exit 1; }
 	@echo "queue occupancy proof: the claim without a spare operand caught: PASS"
+
+# config_refused set term
+# A proof that STATUS.config_refused stays the same with complete or pwrite dropped from its set
+# term, for every bus sequence that keeps the APB master rules, with APB resets in any cycle, and
+# a cover run that finds a refused CONFIG write under the same rules.
+STATUS_REFUSED_DIR := $(CHECKS_DIR)/status_refused
+refused_proof = $(call proof,$(1),status_refused,config_refused proof)
+refused_cover = $(call proof,$(1),status_refused_cover,config_refused cover)
+
+# $(call refused_assertion,FOLDER,MUTANT): true when the proof in FOLDER failed at MUTANT's assertion
+refused_assertion = grep -m 1 -o "failed assertion .* step [0-9]*" $(1)/sby.log \
+  && line=$$(grep -m 1 -o "failed assertion .* at status_refused.sv:[0-9]*" $(1)/sby.log | sed 's/.*://') \
+  && sed -n "$${line}p" $(1)/formal/status_refused.sv | grep -q "assert ($(2) == config_refused)"
+
+# $(call refused_copy,FOLDER,PATCH): a fresh copy of rtl/ and formal/, patched when a patch is given
+refused_copy = rm -rf $(1) && mkdir -p $(1) && cp -r rtl formal $(1)/ $(if $(2),&& patch -s -d $(1) -p1 < $(2))
+
+check-status-refused:
+	@$(call refused_copy,$(STATUS_REFUSED_DIR)/proof,)
+	@$(call refused_copy,$(STATUS_REFUSED_DIR)/cover,)
+	@$(call refused_proof,$(STATUS_REFUSED_DIR)/proof)
+	@$(call refused_cover,$(STATUS_REFUSED_DIR)/cover)
+
+# Two copies each without one master rule, where a setup phase or wait state may go without its
+# access phase or pwrite may change before it, and a third whose added rule admits no write
+check-status-refused-bad:
+	@$(call refused_copy,$(STATUS_REFUSED_DIR)_bad/access,tests/cases/refused_proof_access_free.patch)
+	@$(call refused_copy,$(STATUS_REFUSED_DIR)_bad/pwrite,tests/cases/refused_proof_pwrite_free.patch)
+	@$(call refused_copy,$(STATUS_REFUSED_DIR)_bad/no_write,tests/cases/refused_proof_no_write.patch)
+	@! { $(call refused_proof,$(STATUS_REFUSED_DIR)_bad/access); } \
+	  || { echo "the proof passed with a setup phase free to go without its access phase"; exit 1; }
+	@$(call refused_assertion,$(STATUS_REFUSED_DIR)_bad/access,refused_without_complete) \
+	  || { echo "the failed assertion is not the set term without complete"; exit 1; }
+	@! { $(call refused_proof,$(STATUS_REFUSED_DIR)_bad/pwrite); } \
+	  || { echo "the proof passed with pwrite free to change before the access phase"; exit 1; }
+	@$(call refused_assertion,$(STATUS_REFUSED_DIR)_bad/pwrite,refused_without_write) \
+	  || { echo "the failed assertion is not the set term without pwrite"; exit 1; }
+	@! { $(call refused_cover,$(STATUS_REFUSED_DIR)_bad/no_write); } \
+	  || { echo "the cover run found a refused write where no write is admitted"; exit 1; }
+	@grep -q "unreached cover statements" $(STATUS_REFUSED_DIR)_bad/no_write/sby.log \
+	  || { echo "the cover run failed without an unreached cover"; exit 1; }
+	@echo "config_refused proof: a setup phase without its access phase, a pwrite change and no write caught: PASS"
 
 # worst paths of the last whole sign-off run: hold at FF and setup at SS, both modes
 .PHONY: worst-paths
