@@ -88,9 +88,10 @@ views:
 	ls $(VIEWS)
 
 include scripts/readback.mk
+include scripts/lef.mk
 
-# Everything from a clean checkout to GDS, the whole sign-off run, the views from its parasitics,
-# their read-back and the own checks. SIGNOFF_FLAGS=--release adds the release bars.
+# Everything from a clean checkout to GDS, the whole sign-off run, the views from its parasitics, the
+# LEF against release 1.2's, the read-back and the own checks. SIGNOFF_FLAGS=--release adds the release bars.
 # Release 1.2 is signed off on release 1.1's layout, rebuilt from its commit, with the
 # metal-only patch of eco/. The new RTL's synthesized netlist is the one that equivalence
 # compares with, and the full flow from it (make flow-final) stays runnable.
@@ -101,5 +102,6 @@ signoff:
 	$(MAKE) --no-print-directory eco
 	signoff run signoff/scrubbird.toml --out build/signoff/scrubbird $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory lef-check
 	$(MAKE) --no-print-directory views-check
 	$(MAKE) --no-print-directory checks CHECK_NETLIST=$(SIGNOFF_FINAL)/scrubbird.v TARGET_DEF=$(SIGNOFF_FINAL)/scrubbird.def

@@ -1098,6 +1098,14 @@ Abstract
 The obstruction on M8 and M9 covers the supply straps too, so the die routes nothing across the
 block and joins its supply only at the M9 pin shapes. That connection has not been tried in a die.
 
+The die takes each new release's LEF in place of release 1.2's, and sign-off reads no LEF, so
+``make lef-check`` compares the LEF of the views with a summary of release 1.2's, kept in
+``signoff/lef_1_2.summary``. It fails on any change of size, class, origin or symmetry, of a pin's
+direction, use or shapes (the supply shapes on M9 among them) or of the obstruction layers, and
+on a LEF that it cannot read in full. The shapes of the obstructions may change with the layout.
+The LEFs of the runs ``release_1_1`` and ``release_1_2`` give the same summary, since they differ
+in the order of their pins only.
+
 Pin views
 ~~~~~~~~~
 

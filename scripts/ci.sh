@@ -24,6 +24,7 @@ step function signoff run signoff/scrubbird.toml --only lock,design,bench,covera
 step bench-premises make --no-print-directory check-skid check-skid-bad check-levels-bad check-queue-depth check-queue-depth-bad \
   check-sequencer check-sequencer-bad check-queue check-queue-bad bench-cases-bad
 step documents make --no-print-directory check-docs check-docs-bad
+step abstract make --no-print-directory lef-check-bad-small
 
 step synthesis make --no-print-directory synth \
   && step placement make --no-print-directory flow-place \
