@@ -1,0 +1,170 @@
+shift_01: the shift mode with scan_en free, timed with the kit's Liberty as shipped
+===================================================================================
+
+The ``shift`` constraints hold ``scan_en`` at 1 by case analysis. With the kit's sequential Liberty
+as shipped, OpenSTA then passes no rising edge through the clock gates, so the flow and the
+hand-off need a copy of the Liberty with the gate arcs made unconditional
+(``scripts/clock_gate_arcs.sed``). We asked whether a ``shift`` mode that leaves ``scan_en`` free
+times every register with the shipped files, and whether it closes at SS and FF with the same 5%
+derates and the 27 ps and 8 ps uncertainties.
+
+We timed release 1.2's layout (its final DEF and the ``FLOW_LEFS``) with the SS and FF parasitics
+of run ``signoff_05``, in OpenROAD sessions set up as sign-off's timing sessions are: the Liberty
+lists ``VIEW_LIBS_ss`` and ``VIEW_LIBS_ff`` of the Makefile, the SDC sourced from the project root
+with ``clock_tree_built`` set, propagated clocks, on-chip variation, recovery and gated clock checks
+on, and the SPEF read again after the SDC. Each session listed every endpoint's worst slack, as
+sign-off does, and counted the register clock pins that see a rising edge of a clock::
+
+    openroad -no_init -threads 4 -exit shift_timing.tcl
+
+The session script and the SDC copies stay in the build folder. Each session took about four
+minutes and 1.8 GB.
+
+The committed constraints
+-------------------------
+
+A clock reaches 22,910 register clock pins (the 45 spare flops have none). With the shipped
+Liberty, 1,968 of them see a rising edge, and the 20,942 behind the 308 clock gates see none. At FF ``check_setup`` reports 23,110 unconstrained
+endpoints. The mean clock arrival then counts only the ungated registers, so the port budgets take
+other reference registers than sign-off's, and the figures move (hold 29.80 ps at SS and 11.30 ps
+at FF against sign-off's 24.03 and 6.83). With the gate arcs made unconditional, the same session
+gives sign-off's figures to the last digit at both corners, which shows that it is set up as
+sign-off's.
+
+scan_en free
+------------
+
+Without the case analysis every register is clocked with the shipped Liberty, and the reference
+registers are sign-off's. All 97,732 endpoints that sign-off times in ``shift`` keep their slack
+unchanged to 0.001 ps. The functional D paths and the 450 paths from ``test_mode`` are not new, because
+the scan flop's D checks carry no condition on SE, so sign-off already times them with ``scan_en``
+held. ``test_mode`` into ``u_child_a.u_tracker.flits_left[1]`` stays the worst setup path, at
++90.04 ps at SS under its 889 ps bound. The only new endpoints are the SE pins of the 22,901 scan
+flops and the 308 clock gates.
+
+A first copy that only dropped the case analysis failed setup on 138 endpoints, all of them SE
+pins of chain 16, which runs on ``apb_pclk``. ``scan_en`` had a budget against ``clk`` alone, so
+its paths into chain 16 were crossings, held to the 889 ps bound between the clocks and left
+without a hold check. The worst, into ``u_apb.snapshot_copy[43]``, arrived at 4,631 ps at SS
+(4,000 ps of budget, the reference's 318 ps and three buffers)::
+
+    Startpoint: scan_en (input port clocked by clk)
+    Endpoint: u_apb.snapshot_copy[43]$_DFFE_PP_
+              (rising edge-triggered flip-flop clocked by apb_pclk)
+                           4000.00 4317.55 ^ input external delay
+         5    7.55   61.83   28.19 4345.74 ^ scan_en (in)
+                    126.89    1.99 4630.91 ^ u_apb.snapshot_copy[43]$_DFFE_PP_/SE (SDFHx1_ASAP7_75t_L)
+                            889.00  889.00   max_delay
+                                   -3789.40   slack (VIOLATED)
+
+The second copy gives ``scan_en``
+the same 4,000 ps budget against the APB reference (``-add_delay``) and bounds a change launched by
+one clock and caught by the other to one shift period (10,000 ps, ``-ignore_clock_latency``). Hold
+between the clocks stays false, as for every crossing. Every SE pin then has setup and hold
+against its own chain's clock, and the mode closes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constraints
+     - Liberty
+     - Corner
+     - Rising edge seen
+     - Setup (ps)
+     - Hold (ps)
+     - Failing endpoints
+   * - committed
+     - shipped
+     - SS
+     - 1,968
+     - 89.64
+     - 29.80
+     - 0
+   * - committed
+     - shipped
+     - FF
+     - 1,968
+     - 443.19
+     - 11.30
+     - 0
+   * - committed
+     - gate arcs unconditional
+     - SS
+     - 22,910
+     - 90.04
+     - 24.03
+     - 0
+   * - committed
+     - gate arcs unconditional
+     - FF
+     - 22,910
+     - 446.99
+     - 6.83
+     - 0
+   * - ``scan_en`` free, first copy
+     - shipped
+     - SS
+     - 22,910
+     - -3,789.40
+     - 24.03
+     - 138 (TNS -506,456 ps)
+   * - ``scan_en`` free, first copy
+     - shipped
+     - FF
+     - 22,910
+     - -3,475.08
+     - 6.83
+     - 138 (TNS -471,857 ps)
+   * - ``scan_en`` free, second copy
+     - shipped
+     - SS
+     - 22,910
+     - 90.04
+     - 24.03
+     - 0
+   * - ``scan_en`` free, second copy
+     - shipped
+     - FF
+     - 22,910
+     - 446.99
+     - 6.83
+     - 0
+
+Sign-off's figures for ``shift`` in ``signoff_05`` are setup +90.04 ps and hold +24.03 ps at SS,
+and setup +446.99 ps and hold +6.83 ps at FF. The new paths of ``scan_en`` in the second copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Pins
+     - Setup at SS
+     - Hold at SS
+     - Setup at FF
+     - Hold at FF
+   * - SE of the flops on ``clk``
+     - 22,763
+     - 4,245.29
+     - 73.69
+     - 5,155.52
+     - 31.74
+   * - SE of the flops of chain 16
+     - 138
+     - 5,321.60
+     - 47.76
+     - 5,635.92
+     - 21.04
+   * - SE of the clock gates
+     - 308
+     - 5,192.57
+     - 267.76
+     - 5,588.87
+     - 128.63
+
+Not run
+-------
+
+The TT corner was not timed. Sign-off's own run (``signoff run --only`` with its constraint audit)
+was not run on the second copy, nor were the hand-off constraints, the timing models and the
+read-back of the views. Slew, capacitance, pulse width and clock checks were not looked at, since
+the copy changes no clock and no load. The committed constraints are unchanged.
