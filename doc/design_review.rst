@@ -3,9 +3,12 @@ Design review
 
 The plan was reviewed twice against the requirements, before design work and again later, and
 the plan of release 1.2 once more against the interface document, the spare cell notes, the
-sign-off configuration and the bench. Each finding below has its failing case, its severity, the
+sign-off configuration and the bench. The plan of release 1.3 was reviewed against the hold
+buffer analysis of release 1.1, the locked limits, the integration notes, the sign-off
+configuration and the flow. Each finding below has its failing case, its severity, the
 fix or the reason for none, and the test or run that covers it. Findings S1 and S2 come from the
-second review, and E1 to E5 from the review of release 1.2's plan.
+second review, E1 to E5 from the review of release 1.2's plan, and F1 to F6 from the review of
+release 1.3's plan, a new full layout of release 1.2's RTL for the same footprint.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +165,52 @@ second review, and E1 to E5 from the review of release 1.2's plan.
      - A spare buffer becomes its port buffer, its hold at FF is checked, and it leaves the
        unread-input list.
      - sign-off ``electrical`` and ``structure`` checks, ``make eco-paths`` (hold at FF)
+   * - F1
+     - A shorter clock path to the input port registers, cut by 20 ps at FF for about 3 ps of
+       hold, moves the mean arrival of ``clk`` from 294 and 178 ps (SS and FF) to about 261 and
+       158 ps. The die's neighbours are balanced to that mean, so every output would lose about
+       20 ps of hold at the neighbour and every input about 33 ps of setup, and a new tree drifts
+       even uncut (15 ps at SS from release 1.0 to 1.1).
+     - high
+     - The mean arrivals of ``clk`` and ``apb_pclk`` stay within 5 ps of release 1.2's, measured
+       by the skew script on sign-off's parasitics, and a delay cell at the clock root sets them.
+       The input port registers' clock path is only reported.
+     - ``make clock-mean`` and ``make clock-mean-bad``
+   * - F2
+     - Hold margins set to the largest routing loss seen (9.1 ps on scan and stage paths) leave a
+       scan step between gates that loses as much at about 0 ps, and the die times the block
+       flat, where hold inside a block reads a few ps worse.
+     - medium
+     - Worst hold at FF and SS in both modes at least release 1.2's +6.8 ps. The hold repair stage
+       on the routed layout repairs to 8 ps on the extracted wires.
+     - sign-off ``slack`` check, hold at FF and SS in both modes
+   * - F3
+     - The integration notes give the die the rest of the 3% IR budget after the block's 1.13%
+       (``VDD``) and 0.96% (``VSS``), so a new layout at 1.30% would pass the block's limit and
+       put the die over 3%.
+     - medium
+     - The block's static IR drop stays at most release 1.2's on each rail.
+     - sign-off ``ir`` check, figures against release 1.2's in the release record
+   * - F4
+     - The frozen check skips supply pins and reads no LEF, so a new grid that moved the M9
+       ``VDD`` and ``VSS`` shapes, or new obstruction layers, would pass every check while the
+       die's LEF changed.
+     - medium
+     - ``scripts/lef_summary.py`` compares the new LEF with release 1.2's summary (size, every pin
+       with its shapes, the supply shapes and the obstruction layers).
+     - ``make lef-check`` and ``make lef-check-bad``
+   * - F5
+     - A hand-off ``shift`` SDC with ``scan_en`` free, while sign-off holds it at 1, times paths
+       that no sign-off closed and either fails the views' read-back or ships constraints that
+       sign-off never saw.
+     - medium
+     - The change goes into sign-off's own ``shift`` SDC, so that the die receives the closed
+       constraints.
+     - ``runs/shift_01.rst``, sign-off ``slack``, ``constrained`` and ``exceptions`` checks
+   * - F6
+     - The plan offered a bench case for the two surviving hand-made mutants of the
+       ``config_refused`` set term, but the bench is locked and no legal transfer tells them
+       apart.
+     - low
+     - A short property proof under the APB protocol's rules, seen to fail with one rule dropped.
+     - ``make check-status-refused`` and ``make check-status-refused-bad``
