@@ -43,8 +43,8 @@ ci:
 # so that the views time the layout as sign-off did. Each model is written in a session of its own,
 # from constraints without the port drivers, so that each carries its own clock-to-output times.
 VIEWS := $(BUILD)/views
-SIGNOFF_FINAL = $(ECO_FINAL)
-FINAL_ODB = $(ECO_RESULTS)/6_final.odb
+SIGNOFF_FINAL = $(FLOW_FINAL)
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 SIGNOFF_OUT := $(BUILD)/signoff/scrubbird
 SIGNOFF_SPEF_ss := $(SIGNOFF_OUT)/parasitics/SS.spef
 SIGNOFF_SPEF_ff := $(SIGNOFF_OUT)/parasitics/FF.spef
@@ -90,18 +90,21 @@ views:
 include scripts/readback.mk
 include scripts/lef.mk
 
-# Everything from a clean checkout to GDS, the whole sign-off run, the views from its parasitics, the
-# LEF against release 1.2's, the read-back and the own checks. SIGNOFF_FLAGS=--release adds the release bars.
-# Release 1.2 is signed off on release 1.1's layout, rebuilt from its commit, with the
-# metal-only patch of eco/. The new RTL's synthesized netlist is the one that equivalence
-# compares with, and the full flow from it (make flow-final) stays runnable.
+# Everything from a clean checkout to GDS, the whole sign-off run, the views from its parasitics,
+# their read-back and the own checks. SIGNOFF_FLAGS=--release adds the release bars.
+# Release 1.3 is a new full layout of release 1.2's RTL for the same footprint. Release 1.1's
+# layout, rebuilt from its commit, is the start of sign-off's [frozen] table, and the new LEF and
+# the mean clock arrivals are held to release 1.2's.
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory eco-base
-	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory flow-final
 	signoff run signoff/scrubbird.toml --out build/signoff/scrubbird $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory lef-check
 	$(MAKE) --no-print-directory views-check
+	$(MAKE) --no-print-directory clock-mean
+	$(MAKE) --no-print-directory clock-mean-bad
+	$(MAKE) --no-print-directory hold-classes hold-classes-bad HOLD_NETLIST=$(SIGNOFF_FINAL)/scrubbird.v
 	$(MAKE) --no-print-directory checks CHECK_NETLIST=$(SIGNOFF_FINAL)/scrubbird.v TARGET_DEF=$(SIGNOFF_FINAL)/scrubbird.def

@@ -319,3 +319,18 @@ check-status-refused-bad:
 .PHONY: worst-paths
 worst-paths:
 	@$(PYTHON) scripts/worst_paths.py $(BUILD)/signoff/scrubbird
+
+# hold buffers of the final layout by class, against the most that release 1.3 may keep
+# hold-classes-bad asks the same netlist for at most 1,000, which the count must refuse.
+HOLD_BUFFER_LIMIT ?= 5500
+HOLD_NETLIST ?= $(CHECK_NETLIST)
+.PHONY: hold-classes hold-classes-bad
+hold-classes:
+	test -s "$(HOLD_NETLIST)" || { echo "hold-classes: missing netlist $(HOLD_NETLIST)"; exit 1; }
+	mkdir -p build/checks
+	$(PYTHON) scripts/hold_classes.py --limit $(HOLD_BUFFER_LIMIT) $(HOLD_NETLIST) | tee build/checks/hold_classes.txt
+hold-classes-bad:
+	test -s "$(HOLD_NETLIST)" || { echo "hold-classes-bad: missing netlist $(HOLD_NETLIST)"; exit 1; }
+	! $(PYTHON) scripts/hold_classes.py --limit 1000 $(HOLD_NETLIST) > build/checks/hold_classes_bad.txt
+	grep -q "against at most 1000: FAIL" build/checks/hold_classes_bad.txt
+	echo "hold-classes-bad: a limit of 1,000 refused: PASS"

@@ -217,6 +217,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("--top", default="scrubbird")
+    parser.add_argument("--limit", type=int, help="most hold buffers that may stand")
     arguments = parser.parse_args()
     try:
         design = Design(arguments.netlist, arguments.top)
@@ -275,7 +276,10 @@ def main():
     if unplaced:
         print(f"FAIL: {len(unplaced)} hold buffers reach no register or port, {unplaced[0]} first")
     print(f"hold classes: {counted} of {len(repair)} hold buffers placed in a class: {verdict}")
-    return 1 if unplaced else 0
+    over = arguments.limit is not None and len(repair) > arguments.limit
+    if arguments.limit is not None:
+        print(f"hold buffers: {len(repair)} against at most {arguments.limit}: {'FAIL' if over else 'PASS'}")
+    return 1 if unplaced or over else 0
 
 
 if __name__ == "__main__":

@@ -4,9 +4,8 @@ design = "design.json"
 patience = 3
 
 # The final layout's folder; a run on a saved copy gives -D final=FOLDER
-# Release 1.2's layout is release 1.1's with the metal-only patch of eco/.
 [vars]
-final = "build/eco/final"
+final = "build/flow/final"
 synth = "build/synth/scrubbird.v"
 base = "build/base_1_1/src/build/flow/final"
 
@@ -15,15 +14,12 @@ synth = "$synth"
 def = "$final/scrubbird.def"
 gds = "$final/scrubbird.gds"
 
-# Metal-only change against release 1.1's routed layout, rebuilt from its commit
-# The patch may change wires and vias on M1 to M7 and V1 to V6, which its nets need to reach the
-# spare cells' pins on M1 and apb_pwdata[11]'s pin on M7. Every other mask stays as it is.
+# Footprint of release 1.2, which is release 1.1's, rebuilt from its commit
+# Release 1.3 is a new layout of the same RTL that the die takes in release 1.2's place, so its
+# ports, pin shapes, pin order and outline stay as they are.
 [frozen]
 start = "$base/scrubbird.def"
-keep = ["ports", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["V7", "M8", "V8", "M9", "V9", "Pad"]
-except = ["spare_1_flop"]
-reason = "spare_1_flop holds STATUS[11] and joins apb_pclk's tree as a new sink of leaf 5; no other cell of the tree changes"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"
