@@ -586,6 +586,38 @@ stitched by location after the first global placement. There are 16 chains on ``
 synchronizer's first stage. ``scan_en`` enables every clock gate's test input, and ``test_mode``
 bypasses the reset synchronizers.
 
+Each clock gate drives a branch of its own below it, about 50 ps deep at FF, and a hold check
+between two branches pays the early and late split of both. Since release 1.3 the chains are
+therefore walked again once the tree is built, gate group by gate group and leaf by leaf inside a
+group, and each chain keeps its flops and its two ends. A chain then changes gate group 645 times
+where release 1.1's changed 1,429 times. A step that must still cross between two gates gets hold
+buffers, not a lock-up latch. A latch would replace about 1.1 buffers a crossing and is several
+times their area, and it needs its own exceptions in sign-off.
+
+The gates of the stage pairs (the fronthaul's first and second stages of each half, and the local
+stage with the reduction's operand registers) hang on one tree net, so that launch and capture
+part only below the gates. A delay cell between the clock pin and the root buffer
+(``CLOCK_ROOT_DELAY_CELL``) keeps the mean arrival of ``clk`` where the die's neighbours are
+balanced to it, 294 ps at SS and 178 ps at FF, within 5 ps. A new tree does not keep it by itself,
+and the first tree of release 1.3 came out 13 ps early at SS (``runs/route_06_07.rst``).
+
+Hold margins and repair
+-----------------------
+
+Timing repair asks each class of hold path for what routing took from it in release 1.1
+(``runs/hold_01.rst``), plus the floor of 6.8 ps that sign-off must keep, rather than one
+margin for all. Internal paths are repaired to 9 ps, since scan and stage paths lost at most
+9.1 ps to routing. Input ports get 12 ps, and after global routing the fronthaul and core scan
+inputs get 15 ps, because their losses reached 19.5 ps. The flow gives them a minimum input delay
+below the budget's 0 for that, which only the flow sees.
+
+A hold repair stage then runs on the routed layout, ahead of the filler cells. It extracts the
+wires, reads the constraints again so that the port budgets count from the routed tree's mean,
+and gives each endpoint under 8 ps a delay cell in front of its pin, sized by what it lacks. The
+new cells are legalized with every other cell locked, and only their nets are routed again. The
+stage runs in rounds until nothing is left under 8 ps, and stops after three with an error. On
+release 1.3's layout it found nothing to repair, and sign-off reads +7.1 ps at FF.
+
 Size
 ----
 
