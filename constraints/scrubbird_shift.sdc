@@ -16,9 +16,8 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
 # test pins
-# scan_en is left free and timed as a data input, with the scan ports' budget below. Held at 1,
-# it would stop the rising edge at every clock gate of the kit's Liberty as shipped, whose arcs
-# hold "when ENA or SE", and leave the registers behind the gates untimed in OpenSTA.
+# Every scan flop takes its scan input and every clock gate is open while shifting.
+set_case_analysis 1 [get_ports scan_en]
 
 # port drivers and loads
 # The hand-off timing views are written with SDC_NO_PORT_DRIVERS set, because the die's own
@@ -56,9 +55,6 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 set_port_budget $core_reference $core_scan 4000
 set_port_budget $apb_reference {scan_in[16] scan_out[16]} 4000
-# scan_en also selects the scan inputs of chain 16, so it has the same budget against the APB clock.
-set_input_delay {*}$apb_reference -max 4000 -add_delay [get_ports scan_en]
-set_input_delay {*}$apb_reference -min 0 -add_delay [get_ports scan_en]
 
 # asynchronous inputs
 # Zero delays only give these pins a clock. The bounds below replace their budgets.
@@ -85,8 +81,3 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
 set_max_delay 889 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
 # The two clocks are asynchronous, so hold between them has no meaning.
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
-# scan_en changes only between shift and capture, and the tester changes it against each chain's
-# own clock, which its budgets above time. A change launched by one clock settles within one shift
-# period at the flops of the other, and this bound replaces the crossing's 889 ps there.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks apb_pclk]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks apb_pclk] -through [get_ports scan_en] -to [get_clocks clk]
