@@ -204,9 +204,12 @@ release 1.3's plan, a new full layout of release 1.2's RTL for the same footprin
        that no sign-off closed and either fails the views' read-back or ships constraints that
        sign-off never saw.
      - medium
-     - The change goes into sign-off's own ``shift`` SDC, so that the die receives the closed
-       constraints.
-     - ``runs/shift_01.rst``, sign-off ``slack``, ``constrained`` and ``exceptions`` checks
+     - If adopted, the change goes into sign-off's own ``shift`` SDC. With ``scan_en`` free every
+       register is timed with the kit's Liberty and the slacks close, but its crossings between
+       the two clocks need a bound of one shift period, 10 ns, and the specification bounds every
+       ``set_max_delay`` at 0.889 ns. ``scan_en`` therefore stays at 1, and the gate arcs stay
+       unconditional in the read-back.
+     - ``runs/shift_01.rst``, the early sign-off run of CI on the trial (``sdc`` failed)
    * - F6
      - The plan offered a bench case for the two surviving hand-made mutants of the
        ``config_refused`` set term, but the bench is locked and no legal transfer tells them

@@ -161,6 +161,23 @@ and setup +446.99 ps and hold +6.83 ps at FF. The new paths of ``scan_en`` in th
      - 5,588.87
      - 128.63
 
+On release 1.3's layout
+-----------------------
+
+The second copy went into ``constraints/scrubbird_shift.sdc`` for a trial on release 1.3's layout
+(``route_07``). A partial sign-off run (``so_shift``) gave the same slacks as with ``scan_en`` held
+(setup +112.4 ps at SS, hold +7.1 ps at FF in ``shift``), and its crossings check passed. The early
+sign-off run of CI on that commit failed the specification's limits, which bound the longest
+``set_max_delay`` at 0.889 ns::
+
+    FAIL  sdc          22 of 23 items passed, 703 s
+            fail limits/shift: set_max_delay: 10 (at most 0.889)
+
+With a bound of 889 ps the crossings of ``scan_en`` fail by their 4 ns budget, and a false path
+would leave them with no bound, which sign-off's ``constrained`` check refuses. The trial was
+therefore reverted, ``scan_en`` stays at 1 in ``shift``, and the hand-off keeps the read-back with
+the clock gates' arcs made unconditional (``doc/integration.rst``, Read-back of the views).
+
 Not run
 -------
 
