@@ -17,7 +17,9 @@ command samples (101 of 504 in release 1.0, 89 of 442 in release 1.1), and figur
 SRAM's typical timing view or its abstract are estimates, as each record says. The record `area_01
 <area_01.rst>`_ is no layout run and has no row. It splits the cells and the workload power of
 release_1_0 by module. Nor does `hold_01 <hold_01.rst>`_, which counts the hold buffers of release
-1.1's layout by the class of path they sit on and gives their causes. Nor does `shift_01 <shift_01.rst>`_, which
+1.1's layout by the class of path they sit on and gives their causes, nor `hold_02 <hold_02.rst>`_,
+which does the same on release 1.3's layout (``route_07``) and sets what each cause returned
+beside hold_01's estimate. Nor does `shift_01 <shift_01.rst>`_, which
 times the ``shift`` mode of release 1.2's layout with ``scan_en`` free and the kit's Liberty as
 shipped. The ``route`` runs of release 1.1 give the area of the floorplan check
 (cells, taps and spares), and their WNS is sign-off's where its timing checks ran and the flow's
