@@ -178,3 +178,21 @@ layout. That patch changes no cell, so its area is release 1.1's.
      - 23 nets routed alone, no overflow
      - 0
      - 11,942
+   * - `route_06 <route_06_07.rst>`_
+     - routed, release 1.2's RTL in a new full layout, the flow's own extraction, no sign-off
+       run
+     - +38.8
+     - 0
+     - +8.8 (flow)
+     - not kept
+     - 0
+     - not kept
+   * - `route_07 <route_06_07.rst>`_
+     - routed, the layout of release 1.3, partial sign-off run ``so_r07a`` (slack, clocks,
+       electrical), PASS
+     - +48.8
+     - 0
+     - +7.1 (FF)
+     - 14 edges, free tracks
+     - 0
+     - 11,906

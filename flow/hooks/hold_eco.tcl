@@ -41,7 +41,7 @@ set added 0
 for {set round 1} {$round <= 4} {incr round} {
   time_routed_wires $spef_file
   set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]
-  utl::info FLW 970 "round $round: [llength $ends] hold endpoints under $margin ps, worst [format %.2f [sta::worst_slack_cmd min]] ps"
+  utl::info FLW 970 "round $round: [llength $ends] hold endpoints under $margin ps, worst [format %.2f [expr {1e12 * [sta::worst_slack_cmd min]}]] ps"
   if {[llength $ends] == 0} {
     break
   }
