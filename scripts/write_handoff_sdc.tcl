@@ -31,11 +31,16 @@ source [lindex $sdc_files 0]
 # registers that no clock gate clocks. The kit's clock gates pass the clock only under a condition,
 # and OpenSTA with scan_en held at 1 passes no rising edge through them, so a reference behind one
 # would leave the port budgets of the shift mode without a clock.
-proc pin_latency {pin clock corner} {
+proc pin_arrivals {pin clock corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
   if {![regexp "\\($clock \\^\\) r (-?\[0-9\]\[0-9.\]*):(-?\[0-9\]\[0-9.\]*)" $text -> early late]} {
     error "no rising arrival of $clock at [get_full_name $pin] at $corner"
   }
+  list $early $late
+}
+
+proc pin_latency {pin clock corner} {
+  lassign [pin_arrivals $pin $clock $corner] early late
   expr {($early + $late) / 2.0}
 }
 
@@ -92,29 +97,65 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
   }
   set registers [register_clock_pins $clock]
   set pins [ungated_clock_pins $clock $registers]
-  set ranked {}
-  foreach pin $pins {
-    set offsets {}
-    set distance 0
-    foreach corner $corners {
-      set offset [expr {[pin_latency $pin $clock $corner] - [dict get $means $corner]}]
-      lappend offsets $corner $offset
-      set distance [expr {max($distance, abs($offset))}]
-    }
-    lappend ranked [list $distance [get_full_name $pin] $offsets]
-  }
-  if {![llength $ranked]} {
-    error "$clock reaches no register through buffers and inverters alone; is the clock tree in the layout?"
-  }
-  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] distance name offsets
-  puts "reference $clock: [llength $ranked] of [dict size $registers] rising-edge registers with no clock gate"
+
+  # Sign-off's own references, which may stand behind a gate
+  # Sign-off times one corner a session, so its reference at each corner is the register nearest
+  # that corner's mean. The budgets' -max counts from a reference's late arrival and -min from its
+  # early one, and a gated register spreads the two wider than an ungated one with the same mean.
+  # The hand-off's reference is therefore the ungated register whose late arrival at the slow
+  # corner and early arrival at the fast one, which bind setup and hold, lie nearest those of
+  # sign-off's references.
+  lassign [::clock_arrival::measure $clock] measured pin_times corner_means
+  set targets {}
+  set signoff_pins {}
   foreach corner $corners {
-    set mean [dict get $means $corner]
-    set offset [dict get $offsets $corner]
-    puts [format "reference %s %s %s mean %.3f latency %.3f offset %.3f ps" $clock $name $corner $mean \
-      [expr {$mean + $offset}] $offset]
+    set candidates {}
+    dict for {pin times} $pin_times {
+      set gap [expr {abs([dict get $times $corner] - [dict get $corner_means $corner])}]
+      lappend candidates [list $gap [get_full_name $pin] $pin]
+    }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $candidates]] 0] gap signoff_name signoff_pin
+    dict set targets $corner [pin_arrivals $signoff_pin $clock $corner]
+    lappend signoff_pins "$corner $signoff_name"
   }
-  dict set references $clock [list $name $offsets]
+  # The functional constraints may count from any register, as sign-off's do. The shift mode's
+  # count from a register that no clock gate clocks, since the kit's gates pass no rising edge
+  # there while scan_en is held at 1.
+  set nearest {}
+  dict for {pin times} $pin_times {
+    lappend nearest [list [expr {abs([dict get $times [lindex $corners 0]] - [dict get $corner_means [lindex $corners 0]])}] $pin]
+  }
+  set nearest [lmap entry [lrange [lsort -real -index 0 $nearest] 0 199] {lindex $entry 1}]
+  foreach {set candidates_of_set} [list all $nearest ungated $pins] {
+    set ranked {}
+    foreach pin $candidates_of_set {
+      set offsets {}
+      set gaps {}
+      set distance 0
+      foreach corner $corners {
+        lassign [pin_arrivals $pin $clock $corner] early late
+        lassign [dict get $targets $corner] target_early target_late
+        lappend gaps [format "%s early %+.2f late %+.2f" $corner [expr {$early - $target_early}] [expr {$late - $target_late}]]
+        lappend offsets $corner [expr {($early + $late) / 2.0 - [dict get $means $corner]}]
+        set distance [expr {max($distance, abs($early - $target_early), abs($late - $target_late))}]
+      }
+      lappend ranked [list $distance [get_full_name $pin] $offsets $gaps]
+    }
+    if {![llength $ranked]} {
+      error "$clock has no $set register for a reference; is the clock tree in the layout?"
+    }
+    set ranked [lsort -real -index 0 [lsort -index 1 $ranked]]
+    lassign [lindex $ranked 0] distance name offsets gaps
+    puts "reference $clock ($set registers): [llength $ranked] candidates, early and late within\
+      [format %.3f $distance] ps of sign-off's references ([join $signoff_pins {, }]): [join $gaps {, }] ps"
+    foreach corner $corners {
+      set mean [dict get $means $corner]
+      set offset [dict get $offsets $corner]
+      puts [format "reference %s %s %s mean %.3f latency %.3f offset %.3f ps" $clock $name $corner $mean \
+        [expr {$mean + $offset}] $offset]
+    }
+    dict set references $set $clock [list $name $offsets]
+  }
 }
 
 # Conversion to plain SDC
@@ -194,12 +235,17 @@ proc object_query {command args} {
 }
 
 proc reference {clock} {
-  lassign [dict get $::references $clock] name offsets
+  lassign [dict get $::references $::reference_set $clock] name offsets
   if {![llength [lsearch -all $::pending "*budgets count from*"]]} {
     lappend ::pending "# At the die the neighbour's registers are balanced to the same mean arrival, and each clock's"
-    lappend ::pending "# reference is the register clock pin nearest that mean in the signed-off layout, among the"
-    lappend ::pending "# registers that no clock gate clocks. OpenSTA passes no rising edge through the kit's clock"
-    lappend ::pending "# gates while scan_en is held at 1, and the ports keep their reference then."
+    lappend ::pending "# reference is the register clock pin whose arrivals lie nearest those of sign-off's references"
+    if {$::reference_set eq "ungated"} {
+      lappend ::pending "# in the signed-off layout, among the registers that no clock gate clocks. OpenSTA passes no"
+      lappend ::pending "# rising edge through the kit's clock gates while scan_en is held at 1, and the ports keep"
+      lappend ::pending "# their reference then."
+    } else {
+      lappend ::pending "# in the signed-off layout."
+    }
   }
   set distances [lmap corner {ss ff} object {"the mean" "it"} {
     set offset [dict get $offsets $corner]
@@ -283,6 +329,7 @@ proc convert {text} {
 
 file mkdir $::env(OUT_DIR)
 foreach sdc $sdc_files {
+  set reference_set [expr {[string match *shift* [file tail $sdc]] ? "ungated" : "all"}]
   set output {}
   set pending {}
   set clocks_seen 0
