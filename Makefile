@@ -103,8 +103,8 @@ signoff:
 	signoff run signoff/scrubbird.toml --out build/signoff/scrubbird $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory lef-check
-	$(MAKE) --no-print-directory views-check
 	$(MAKE) --no-print-directory clock-mean
 	$(MAKE) --no-print-directory clock-mean-bad
 	$(MAKE) --no-print-directory hold-classes hold-classes-bad HOLD_NETLIST=$(SIGNOFF_FINAL)/scrubbird.v
 	$(MAKE) --no-print-directory checks CHECK_NETLIST=$(SIGNOFF_FINAL)/scrubbird.v TARGET_DEF=$(SIGNOFF_FINAL)/scrubbird.def
+	$(MAKE) --no-print-directory views-check

@@ -3,18 +3,71 @@ Integration notes
 
 ``scrubbird`` is the tree all-reduce engine of one baseband die: a flat ASAP7 macro of 257.472 x
 160.92 um with four ``fakeram7_64x256`` SRAMs, a 1.125 GHz core clock and an APB register block on
-a clock of its own. These notes describe release 1.2 for the die integrator and for the software
+a clock of its own. These notes describe release 1.3 for the die integrator and for the software
 that configures the tree. The ports and registers are specified in :doc:`interface`, and the
 architecture in :doc:`spec`.
 
-The layout of release 1.2 is release 1.1's, rebuilt from commit cc63481, with a metal-only patch
-that builds ``STATUS.config_refused`` from spare cells (``make eco``, :doc:`spec`, Metal-only
-change of release 1.2). The whole sign-off run ``signoff_05`` judged it, and the release run
-``release_1_2``, a clean ``make signoff SIGNOFF_FLAGS=--release`` of the release commit, builds it
-again and is to repeat the figures of ``signoff_05``. Release 1.1's layout is that of layout run
-``route_05`` (``runs/route_04_05_held_inputs.rst``), judged by ``signoff_04`` and ``release_1_1``.
-Each figure below names the run or file that it comes from, and figures of the layout that the
-patch did not touch are release 1.1's.
+Release 1.3 is a new full layout of release 1.2's RTL in release 1.2's footprint, made from
+the RTL by ``make flow-final`` (layout run ``route_07``, ``runs/route_06_07.rst``). The whole
+sign-off run ``signoff_06`` judged it, and the release run ``release_1_3``, a clean ``make signoff
+SIGNOFF_FLAGS=--release`` of the release commit, builds it again. Release 1.2's layout was
+release 1.1's with a metal-only patch (Changes in release 1.2 below). Each figure below names the
+run or file that it comes from.
+
+Changes in release 1.3
+----------------------
+
+The function, every port and register, every latency and the link rules are release 1.2's. The
+die takes release 1.3 in release 1.2's place without a change of its own: the outline, the pins
+and their order, the abstract, the mean clock arrivals and the block's share of the IR budget
+stay as they were. Every mask is new, since every cell is placed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View or item
+     - Release 1.3 against release 1.2
+     - Shown by
+   * - Every mask, base layers and M1 to M9, the GDS, netlist, SPEF and timing models
+     - new, written from the new layout
+     - ``make views``
+   * - Outline, ports, pin shapes and pin order
+     - unchanged
+     - sign-off ``frozen`` against release 1.1's DEF as ``make eco-base`` rebuilds it
+   * - LEF abstract: size, every pin with its shapes, the ``VDD`` and ``VSS`` shapes on M9, the
+       obstruction layers
+     - unchanged
+     - ``make lef-check`` against ``signoff/lef_1_2.summary``
+   * - Mean clock arrival of ``clk`` at SS and FF
+     - 291.6 and 178.1 ps (293.9 and 177.6 ps)
+     - ``make clock-mean`` on ``signoff_06``'s parasitics, within 5 ps
+   * - Mean clock arrival of ``apb_pclk`` at SS and FF
+     - 89.8 and 50.0 ps (90.8 and 51.4 ps)
+     - ``make clock-mean``
+   * - Static IR drop, ``VDD`` and ``VSS``
+     - 1.12% and 1.00% (1.13% and 0.96%). VSS misses release 1.2's figure, see Power and IR
+       drop below
+     - sign-off ``ir`` in ``signoff_06``
+   * - ``STATUS.config_refused``
+     - a scan flop of the synthesized netlist, ``u_apb.config_refused``, on chain 16 of
+       ``apb_pclk`` (139 flops), reached by the scan shift check
+     - ``make check-scan``
+   * - Hold buffers
+     - 5,267 (7,546)
+     - ``make hold-classes``, ``runs/hold_02.rst``
+   * - Spare cells
+     - 46 groups, 460 spares and 46 ties, as in release 1.1, none used
+     - flow log of the spare cell hook, Spare cells below
+   * - Hand-off SDC
+     - the reference registers are chosen again on the new layout (Reference registers below)
+     - ``make views``
+
+The die's neighbours are balanced to the block's mean clock arrival, so a new tree must land
+where the old one did. The flow does that with a delay cell between the clock pin and the root
+buffer (:doc:`spec`, Clock tree and scan). The new tree also has fewer hold buffers, because the
+scan chains now keep each clock gate's flops together and the hold margins follow what routing
+took from each class of path. Worst hold is +7.1 ps at FF and +26.3 ps at SS in both modes
+(release 1.2 +6.8 and +24.0 ps), and setup at SS +48.8 ps (+57.3 ps).
 
 Changes in release 1.2
 ----------------------
@@ -542,9 +595,9 @@ that started a batch without a credit.
 Power and IR drop
 -----------------
 
-Power was computed by ``signoff_05`` (64.13 mW, release 1.1's ``signoff_04`` 64.13 mW) at the typical corner over the steady part of the bench's
-workload run (``test=workload``, 498.7 to 1,864.2 ns), in which the block sustains one flit per
-cycle:
+Power was computed by ``signoff_06`` (64.58 mW, release 1.2's ``signoff_05`` 64.13 mW) at the
+typical corner over the steady part of the bench's workload run (``test=workload``, 498.7 to
+1,864.2 ns), in which the block sustains one flit per cycle:
 
 .. list-table::
    :header-rows: 1
@@ -552,29 +605,29 @@ cycle:
    * - Group
      - Power (mW)
    * - Clock network
-     - 6.4
+     - 6.6
    * - Sequential cells
-     - 18.0
+     - 18.1
    * - Combinational cells
-     - 14.6
+     - 14.7
    * - SRAMs (four)
      - 25.1
    * - Total
-     - 64.1
+     - 64.6
 
-Release 1.0 drew 88.2 mW in the same window. The sequential cells and the clock network give back
-22.6 mW of the difference, almost all in the operand queues and header tables, whose flops now
-load only when written. Leakage, which is part of the groups above, is 0.59 mW at TT in both
-releases. The activity comes from a simulation without cell delays, so glitch power is left out.
-The SRAM's share rests on its typical Liberty and is an estimate.
+Release 1.3 has 2,266 hold buffers fewer than release 1.2, but they drew only 1.2 mW together,
+and the other repair buffers, the clock tree with its root delay cell and the flops' longer scan
+wires add more than they save (``runs/signoff_06.rst``). Leakage is 0.59 mW at TT. The activity
+comes from a simulation without cell delays, so glitch power is left out. The SRAM's share rests
+on its typical Liberty and is an estimate.
 
-Static IR drop in ``signoff_05`` is 1.13% (7.9 mV) on VDD, as in ``signoff_04``, at the supply pin of child B's bank
-0, and 0.96% (6.7 mV) on VSS, at an SRAM clock buffer and a repair buffer beside child B's banks
-(x = 218.9 um, y = 79.9 um). In ``release_1_0`` it was 1.12% and 0.94%. It was computed at the
-workload's power with the supply fed ideally at all M9 pin shapes (11 for VDD, 12 for VSS) and
-3 mW for each SRAM. The drops of the block and the die add, so the die's grid must keep its own
-share at the block's pins under 1.87% on VDD and 2.04% on VSS to hold the specification's 3% per
-rail.
+Static IR drop in ``signoff_06`` is 1.12% (7.86 mV) on VDD and 1.00% (7.03 mV) on VSS, against
+release 1.2's 1.13% and 0.96%. The worst VSS point is where it was in release 1.2, beside child B's
+bank 1 (x = 219.3 um, y = 79.9 um). It was computed at the workload's power with the supply fed
+ideally at all M9 pin shapes (11 for VDD, 12 for VSS) and 3 mW for each SRAM. The drops of the
+block and the die add, so the die's grid must keep its own share at the block's pins under 1.88%
+on VDD and 2.00% on VSS to hold the specification's 3% per rail. Release 1.3 misses its target of
+no more VSS drop than release 1.2's by 0.04 points.
 
 Pin order file
 --------------
@@ -607,11 +660,17 @@ Timing against sign-off
 Each mode and corner is timed in a new OpenSTA session from ``scrubbird.v``, the corner's SPEF,
 the mode's SDC, the kit's Liberty of the corner and the SRAM's. The target fails where a worst
 slack differs from sign-off's figure by more than 2 ps, where TNS is not 0, or where a reference
-pin sees no rising edge of its clock. The reference registers of sign-off and of the hand-off SDC
-agree at the mean within 0.4 ps. A register with no gate has a narrower spread of early and late
-arrival than the gated ones that sign-off picks, so a port path can move by up to 2 ps
-(``test_mode`` in ``shift`` at SS read +1.99 ps on release 1.1's views). The figures are those
-of ``make views-check`` on ``signoff_05``.
+pin sees no rising edge of its clock. Sign-off times one corner a session and takes the register
+nearest that corner's mean, which on release 1.3's layout is ``u_uplink.out_flit[219]`` at SS and
+``u_child_b.u_headers.g_entry[3].stored[13]`` at FF. The hand-off SDC takes one register for both
+corners, the one whose early and late arrivals lie nearest those of sign-off's references. In
+``func`` it may be any register (``u_broadcast.u_skid_det.g_entry[2].stored[55]``, within 0.41
+ps). In ``shift`` it must be one that no clock gate clocks, and the nearest of the 1,823 such
+registers of ``clk`` (``u_broadcast.u_skid_b.out_flit[97]``) has a late arrival at SS 2.70 ps
+before that of sign-off's reference, because an ungated register's early and late arrivals lie
+closer together. The ``shift`` setup at SS therefore reads 2.70 ps better than sign-off, over the
+2 ps that the read-back allows, and ``make views-check`` fails there. This is open in release
+1.3. The figures are those of ``make views-check`` on ``signoff_06``.
 
 .. list-table::
    :header-rows: 1
@@ -625,45 +684,45 @@ of ``make views-check`` on ``signoff_05``.
      - TNS
    * - ``func``
      - SS
-     - 57.31
-     - 57.31
-     - 24.03
-     - 24.03
+     - 48.73
+     - 48.78
+     - 26.28
+     - 26.28
      - 0
    * - ``func``
      - FF
-     - 221.18
-     - 221.13
-     - 7.67
-     - 6.83
+     - 224.81
+     - 224.66
+     - 7.13
+     - 7.13
      - 0
    * - ``shift``
      - SS
-     - 89.92
-     - 90.04
-     - 24.03
-     - 24.03
+     - 115.12
+     - 112.42
+     - 26.28
+     - 26.28
      - 0
    * - ``shift``
      - FF
-     - 447.04
-     - 446.99
-     - 7.67
-     - 6.83
+     - 450.01
+     - 451.71
+     - 7.13
+     - 7.13
      - 0
    * - ``shift``, kit's Liberty as shipped
      - SS
-     - 89.92
-     - 90.04
-     - 29.80
-     - 24.03
+     - 115.12
+     - 112.42
+     - 29.22
+     - 26.28
      - 0
    * - ``shift``, kit's Liberty as shipped
      - FF
-     - 447.04
-     - 446.99
-     - 7.67
-     - 6.83
+     - 450.01
+     - 451.71
+     - 7.13
+     - 7.13
      - 0
 
 Note that the kit's clock gates (``ICGx*``) pass the clock only "when ENA or SE", and OpenSTA
@@ -1121,8 +1180,9 @@ Limits of the views
 * The SRAM has a typical timing view only, and an abstract without layout. Paths into and out of
   it, the SRAM's power, and DRC and LVS over it are estimates. Sign-off derates it by 10%, and DRC
   and LVS take it as its LEF pins.
-* The DRC deck of sign-off covered 89 of the die's 442 windows in ``signoff_05``, and whether they
-  cover the patch's wires was not determined. The kit has no
+* The DRC deck of sign-off covered 89 of the die's 442 windows in ``signoff_06``, as in
+  ``signoff_05``, where they held 27% of the metal-only patch's wire and none of its spares
+  (``runs/release_1_2.rst``). The kit has no
   antenna rules, so antennas are unchecked, and no LVS deck, so sign-off traced the metal to the
   cells' pins without extracting devices.
 * The timing models are written in ``func`` only. The ``shift`` mode is timed on the netlist, the

@@ -196,3 +196,11 @@ layout. That patch changes no cell, so its area is release 1.1's.
      - 14 edges, free tracks
      - 0
      - 11,906
+   * - `signoff_06 <signoff_06.rst>`_
+     - routed (``route_07``), whole sign-off run with ``--record``, SIGNOFF PASS
+     - +48.8
+     - 0
+     - +7.1 (FF)
+     - 14 edges, free tracks
+     - 0
+     - 11,803
