@@ -90,4 +90,5 @@ export PRE_FILLCELL_TCL = $(HOOKS)/hold_eco.tcl
 export PRE_FINAL_REPORT_TCL = $(HOOKS)/final_pre.tcl
 
 # Global route
+export PRE_GLOBAL_ROUTE_TCL  = $(HOOKS)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/grt_post.tcl
