@@ -6,12 +6,11 @@ PYTHON ?= python3
 STA ?= sta
 
 # Slack against sign-off
-# The hand-off SDC counts the port budgets from one register for both corners, taken among the
-# registers that no clock gate clocks, where sign-off took the register nearest the mean at each
-# corner. The hand-off's reference lies within half a picosecond of the mean (see the SDC's
-# comments), but its clock passes no gate, and its early and late arrivals lie up to 2 ps inside
-# those of sign-off's references. The port paths move by as much (test_mode in shift at SS).
-# 2 ps is a fifth of a percent of the core period, and anything larger is a fault of the views.
+# The hand-off SDC counts the port budgets from one register for both corners, where sign-off took
+# the register nearest the mean at each corner. The hand-off's reference is the register whose
+# early and late arrivals lie nearest those of sign-off's references, and the port paths move by
+# the difference (see the SDC's comments). 2 ps is a fifth of a percent of the core period, and
+# anything larger is a fault of the views.
 READBACK_TOLERANCE_PS ?= 2
 
 # Liberty models against flat timing
@@ -27,8 +26,9 @@ views-check: views-timing views-ports views-lef views-pins
 # The shift mode is timed twice: with the kit's Liberty as it ships, and with the clock gates'
 # arcs made unconditional in a run-time copy, the same change that sign-off's timing makes. With
 # scan_en at 1 the kit's gates pass no rising edge, so the first leaves the registers behind them
-# untimed, and the ports whose paths start or end there. Only the second is held to sign-off's
-# figures, and both must clock the port budgets' reference pins.
+# untimed, and the ports whose paths start or end there, every port of clk when the budgets' reference
+# is such a register. Only the second is held to sign-off's figures, and it must clock every
+# register and reference pin.
 READBACK_LIBS = $(READBACK)/liberty
 READBACK_SEQ_LIBS = $(foreach lib,$(VIEW_LIBS_ss) $(VIEW_LIBS_ff),$(if $(findstring _SEQ_,$(notdir $(lib))),$(lib)))
 readback_libs = $(foreach lib,$(VIEW_LIBS_$(1)),$(if $(findstring _SEQ_,$(notdir $(lib))),$(READBACK_LIBS)/$(notdir $(lib:.gz=)),$(lib)))

@@ -55,14 +55,17 @@ def timing(report, folder, tolerance):
     for label, corner, name, held in sessions:
         mode = label.split(",")[0]
         result = read_result(pathlib.Path(folder) / f"{name}.txt")
-        # Every session must clock the port budgets' reference pins. Registers that a clock reaches
-        # with no rising edge are allowed only where the session is not held to sign-off.
+        # Each held session must clock the port budgets' reference pins and every register. A
+        # session with the kit's Liberty as shipped is not held: in shift, the registers behind the
+        # clock gates see no rising edge there, and so does a reference pin among them.
         stopped = int(result["stopped_registers"])
         unclocked = int(result["unclocked_references"])
-        if unclocked:
+        if unclocked and held:
             status = "MISSING"
             faults.append(f"{label} {corner.upper()}: {unclocked} of {int(result['reference_pins'])} reference pins "
                           "see no rising edge of their clock")
+        elif unclocked:
+            status = "references and registers stopped, not held"
         elif stopped and held:
             status = "MISMATCH"
             faults.append(f"{label} {corner.upper()}: {stopped} registers see no rising clock edge")

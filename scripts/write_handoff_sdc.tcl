@@ -27,10 +27,11 @@ set clock_tree_built 1
 source [lindex $sdc_files 0]
 
 # Reference pins
-# Each clock's reference is the register clock pin nearest the mean at both corners, among the
-# registers that no clock gate clocks. The kit's clock gates pass the clock only under a condition,
-# and OpenSTA with scan_en held at 1 passes no rising edge through them, so a reference behind one
-# would leave the port budgets of the shift mode without a clock.
+# Each clock's reference is the register clock pin whose arrivals lie nearest those of sign-off's
+# own references at both corners. Both modes take it from all registers, gated ones too, as
+# sign-off does. In shift, the kit's clock gates pass no rising edge in OpenSTA while scan_en is
+# held at 1, so the shift file is timed, as sign-off times that mode, with the gates' arcs made
+# unconditional (doc/integration.rst, Read-back of the views).
 proc pin_arrivals {pin clock corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
   if {![regexp "\\($clock \\^\\) r (-?\[0-9\]\[0-9.\]*):(-?\[0-9\]\[0-9.\]*)" $text -> early late]} {
@@ -44,67 +45,21 @@ proc pin_latency {pin clock corner} {
   expr {($early + $late) / 2.0}
 }
 
-# Rising-edge register clock pins, without the SRAMs, as the mean counts them
-proc register_clock_pins {clock} {
-  set registers {}
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {![get_property $cell is_macro] && ![get_property $cell is_memory]} {
-      dict set registers [get_full_name $pin] 1
-    }
-  }
-  return $registers
-}
-
-# Those that the clock's source port reaches upright through buffers and inverters alone
-proc ungated_clock_pins {clock registers} {
-  set found {}
-  set nets {}
-  foreach source [get_property [get_clocks $clock] sources] {
-    set net [get_nets -quiet [get_full_name $source]]
-    if {![llength $net] || [get_full_name $source] ni [lmap port [get_ports -quiet -of_objects $net] { get_full_name $port }]} {
-      error "$clock: no net of the same name on its source port [get_full_name $source]"
-    }
-    lappend nets [list $net 0]
-  }
-  while {[llength $nets]} {
-    set next {}
-    foreach entry $nets {
-      lassign $entry net inverted
-      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-        set cell [get_cells -of_objects $pin]
-        set master [get_lib_cells -of_objects $cell]
-        set inverter [get_property $master is_inverter]
-        if {[get_property $master is_buffer] || $inverter} {
-          foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-            lappend next [list [get_nets -of_objects $output] [expr {$inverted ^ $inverter}]]
-          }
-        } elseif {!$inverted && [dict exists $registers [get_full_name $pin]]} {
-          lappend found $pin
-        }
-      }
-    }
-    set nets $next
-  }
-  return $found
-}
-
 set references {}
 foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
   set means {}
   foreach corner $corners {
     dict set means $corner [mean_clock_arrival $clock $corner]
   }
-  set registers [register_clock_pins $clock]
-  set pins [ungated_clock_pins $clock $registers]
 
-  # Sign-off's own references, which may stand behind a gate
+  # Sign-off's own references
   # Sign-off times one corner a session, so its reference at each corner is the register nearest
   # that corner's mean. The budgets' -max counts from a reference's late arrival and -min from its
   # early one, and a gated register spreads the two wider than an ungated one with the same mean.
-  # The hand-off's reference is therefore the ungated register whose late arrival at the slow
-  # corner and early arrival at the fast one, which bind setup and hold, lie nearest those of
-  # sign-off's references.
+  # The hand-off's one reference for both corners is therefore the register whose early and late
+  # arrivals at both corners lie nearest those of sign-off's references. No register that no gate
+  # clocks comes within 2 ps of them (3.20 ps at best on release 1.3's layout), so the shift file
+  # takes its reference from all registers too.
   lassign [::clock_arrival::measure $clock] measured pin_times corner_means
   set targets {}
   set signoff_pins {}
@@ -118,15 +73,13 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
     dict set targets $corner [pin_arrivals $signoff_pin $clock $corner]
     lappend signoff_pins "$corner $signoff_name"
   }
-  # The functional constraints may count from any register, as sign-off's do. The shift mode's
-  # count from a register that no clock gate clocks, since the kit's gates pass no rising edge
-  # there while scan_en is held at 1.
+  # Candidates: the 200 registers nearest the slow corner's mean
   set nearest {}
   dict for {pin times} $pin_times {
     lappend nearest [list [expr {abs([dict get $times [lindex $corners 0]] - [dict get $corner_means [lindex $corners 0]])}] $pin]
   }
   set nearest [lmap entry [lrange [lsort -real -index 0 $nearest] 0 199] {lindex $entry 1}]
-  foreach {set candidates_of_set} [list all $nearest ungated $pins] {
+  foreach {set candidates_of_set} [list all $nearest] {
     set ranked {}
     foreach pin $candidates_of_set {
       set offsets {}
@@ -239,12 +192,10 @@ proc reference {clock} {
   if {![llength [lsearch -all $::pending "*budgets count from*"]]} {
     lappend ::pending "# At the die the neighbour's registers are balanced to the same mean arrival, and each clock's"
     lappend ::pending "# reference is the register clock pin whose arrivals lie nearest those of sign-off's references"
-    if {$::reference_set eq "ungated"} {
-      lappend ::pending "# in the signed-off layout, among the registers that no clock gate clocks. OpenSTA passes no"
-      lappend ::pending "# rising edge through the kit's clock gates while scan_en is held at 1, and the ports keep"
-      lappend ::pending "# their reference then."
-    } else {
-      lappend ::pending "# in the signed-off layout."
+    lappend ::pending "# in the signed-off layout."
+    if {$::shift_file} {
+      lappend ::pending "# The kit's clock gates pass no rising edge in OpenSTA while scan_en is held at 1, so this"
+      lappend ::pending "# mode is timed, as sign-off times it, with the gates' arcs made unconditional."
     }
   }
   set distances [lmap corner {ss ff} object {"the mean" "it"} {
@@ -329,7 +280,8 @@ proc convert {text} {
 
 file mkdir $::env(OUT_DIR)
 foreach sdc $sdc_files {
-  set reference_set [expr {[string match *shift* [file tail $sdc]] ? "ungated" : "all"}]
+  set reference_set all
+  set shift_file [string match *shift* [file tail $sdc]]
   set output {}
   set pending {}
   set clocks_seen 0
