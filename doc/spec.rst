@@ -569,8 +569,11 @@ buffers at the west, east and south edges.
 Signals route on M1 to M7, and M8 and M9 carry power. The grid has rails on M1 and M2, straps on
 M5 and M6, and a mesh on M7, M8 and M9, with the supply pins on M9. The M7 straps (0.544 um, the
 widest that M7 allows across its direction) lie under the M9 straps and carry the mesh down to
-M6. Static IR drop is at most 3% per
-rail, with 3 mW for each SRAM.
+M6. Since release 1.3 each SRAM bank also has a VDD and a VSS M7 strap in every 5.4 um over it,
+which join the M6 straps that cross the bank to the M8 straps above at every crossing, so that the
+bank's current reaches M9 without running along M6 first. They are added ahead of global routing,
+after the clock tree, because the placer's congestion estimate reads them (``runs/ir_01.rst``).
+Static IR drop is at most 3% per rail, with 3 mW for each SRAM.
 
 Clock tree and scan
 -------------------

@@ -9,16 +9,16 @@ scrubbird,bench_steady_end_ns,1864.24
 scrubbird,bench_steady_start_ns,498.739
 scrubbird,bench_sustained_flits_per_cycle,1
 scrubbird,bench_uplink_latency_cycles,4
-scrubbird,cell_area_um2,11802.7
+scrubbird,cell_area_um2,11798.5
 scrubbird,core_area_um2,39643.6
 scrubbird,die_area_um2,41432.4
 scrubbird,excepted_endpoints,2276
 scrubbird,exceptions,17
-scrubbird,hold_slack_ns,0.007132
+scrubbird,hold_slack_ns,0.007266
 scrubbird,max_delays_ns,0.889
 scrubbird,period_ns,0.889
-scrubbird,power_mw,64.5772
-scrubbird,setup_slack_ns,0.048776
+scrubbird,power_mw,64.4633
+scrubbird,setup_slack_ns,0.046916
 scrubbird,synth_cells,40867
 scrubbird,timed_endpoints,97741
-scrubbird,wire_length_um,723563
+scrubbird,wire_length_um,725294
