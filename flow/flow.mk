@@ -58,7 +58,7 @@ FLOW_STAGE_FILES_2 = $(FLOW_CONFIG) $(call FLOW_HOOK_FILES,macros.tcl pins.tcl p
 FLOW_STAGE_FILES_3 = $(call FLOW_HOOK_FILES,place_post.tcl scan_stitch.tcl spares.tcl)
 FLOW_STAGE_FILES_4 = $(call FLOW_HOOK_FILES,cts_pre.tcl cts_post.tcl scan_reorder.tcl hold_margins.tcl)
 FLOW_STAGE_FILES_5 = $(call FLOW_HOOK_FILES,grt_pre.tcl grt_post.tcl port_buffers.tcl hold_margins.tcl)
-FLOW_STAGE_FILES_5_3 = $(call FLOW_HOOK_FILES,hold_eco.tcl)
+FLOW_STAGE_FILES_5_3 = $(call FLOW_HOOK_FILES,hold_eco.tcl vt_recovery.tcl)
 FLOW_STAGE_FILES_6 = $(call FLOW_HOOK_FILES,final_pre.tcl)
 FLOW_STAGES = 2 3 4 5 5_3 6
 # results that a stage's new inputs remove: its own and every later one

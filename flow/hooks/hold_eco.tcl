@@ -37,6 +37,10 @@ proc delay_cell_for {lacking cells} {
   }
 }
 
+# Threshold voltage recovery first: it only slows paths that keep setup slack, so hold gains
+time_routed_wires $spef_file
+source [file join [file dirname [info script]] vt_recovery.tcl]
+
 set added 0
 for {set round 1} {$round <= 4} {incr round} {
   time_routed_wires $spef_file
