@@ -8,8 +8,9 @@ that configures the tree. The ports and registers are specified in :doc:`interfa
 architecture in :doc:`spec`.
 
 Release 1.3 is a new full layout of release 1.2's RTL in release 1.2's footprint, made from
-the RTL by ``make flow-final`` (layout run ``route_07``, ``runs/route_06_07.rst``). The whole
-sign-off run ``signoff_06`` judged it, and the release run ``release_1_3``, a clean ``make signoff
+the RTL by ``make flow-final`` (layout run ``route_08``: ``route_07`` of ``runs/route_06_07.rst``
+with supply straps over the SRAM banks, ``runs/ir_01.rst``). The whole sign-off run
+``signoff_07`` judged it, and the release run ``release_1_3``, a clean ``make signoff
 SIGNOFF_FLAGS=--release`` of the release commit, builds it again. Release 1.2's layout was
 release 1.1's with a metal-only patch (Changes in release 1.2 below). Each figure below names the
 run or file that it comes from.
@@ -39,35 +40,36 @@ stay as they were. Every mask is new, since every cell is placed again.
      - unchanged
      - ``make lef-check`` against ``signoff/lef_1_2.summary``
    * - Mean clock arrival of ``clk`` at SS and FF
-     - 291.6 and 178.1 ps (293.9 and 177.6 ps)
-     - ``make clock-mean`` on ``signoff_06``'s parasitics, within 5 ps
+     - 291.6 and 178.0 ps (293.9 and 177.6 ps)
+     - ``make clock-mean`` on ``signoff_07``'s parasitics, within 5 ps
    * - Mean clock arrival of ``apb_pclk`` at SS and FF
-     - 89.8 and 50.0 ps (90.8 and 51.4 ps)
+     - 90.1 and 50.2 ps (90.8 and 51.4 ps)
      - ``make clock-mean``
    * - Static IR drop, ``VDD`` and ``VSS``
-     - 1.12% and 1.00% (1.13% and 0.96%). VSS misses release 1.2's figure, see Power and IR
-       drop below
-     - sign-off ``ir`` in ``signoff_06``
+     - 0.94% and 0.83% (1.13% and 0.96%), with M7 straps over the SRAM banks, so the die's share
+       may stay as it was (Power and IR drop below)
+     - sign-off ``ir`` in ``signoff_07``
    * - ``STATUS.config_refused``
      - a scan flop of the synthesized netlist, ``u_apb.config_refused``, on chain 16 of
        ``apb_pclk`` (139 flops), reached by the scan shift check
      - ``make check-scan``
    * - Hold buffers
-     - 5,267 (7,546)
+     - 5,273 (7,546)
      - ``make hold-classes``, ``runs/hold_02.rst``
    * - Spare cells
      - 46 groups, 460 spares and 46 ties, as in release 1.1, none used
      - flow log of the spare cell hook, Spare cells below
    * - Hand-off SDC
-     - the reference registers are chosen again on the new layout (Reference registers below)
-     - ``make views``
+     - the reference registers are chosen again on the new layout, one for both modes
+       (Reference registers below)
+     - ``make views``, ``make views-check``
 
 The die's neighbours are balanced to the block's mean clock arrival, so a new tree must land
 where the old one did. The flow does that with a delay cell between the clock pin and the root
 buffer (:doc:`spec`, Clock tree and scan). The new tree also has fewer hold buffers, because the
 scan chains now keep each clock gate's flops together and the hold margins follow what routing
-took from each class of path. Worst hold is +7.1 ps at FF and +26.3 ps at SS in both modes
-(release 1.2 +6.8 and +24.0 ps), and setup at SS +48.8 ps (+57.3 ps).
+took from each class of path. Worst hold is +7.3 ps at FF and +25.9 ps at SS in both modes
+(release 1.2 +6.8 and +24.0 ps), and setup at SS +46.9 ps (+57.3 ps), in ``signoff_07``.
 
 Changes in release 1.2
 ----------------------
@@ -354,13 +356,13 @@ Their paths are bounded by 889 ps with ``set_max_delay -ignore_clock_latency`` i
 Reference registers
 ~~~~~~~~~~~~~~~~~~~
 
-Sign-off finds the mean anew at each corner. The hand-off SDC names one register clock pin per
-clock as ``-reference_pin``, the one nearest the mean at SS and FF together among the registers
-that the clock port reaches through buffers and inverters alone, measured on sign-off's
-parasitics of both corners in one session. No clock gate stands before it, so a timer that holds
-``scan_en`` at 1 still sees its clock (Timing against sign-off below). Of the 22,765 registers of
-``clk``, 1,823 have no gate in front of them, and every register of ``apb_pclk`` has none. The
-figures are those of ``signoff_05``:
+Sign-off finds the mean anew at each corner and counts the port budgets from the register nearest
+it. The hand-off SDC names one register clock pin per clock as ``-reference_pin`` for both corners
+and both modes, the one whose early and late arrivals at SS and FF lie nearest those of sign-off's
+references, measured on sign-off's parasitics of both corners in one session. It may stand behind
+a clock gate, as sign-off's own references do, and then a timer that holds ``scan_en`` at 1 with
+the kit's Liberty as shipped sees no clock at it (Timing against sign-off below). The figures are
+those of ``signoff_07``, whose means are sign-off's own:
 
 .. list-table::
    :header-rows: 1
@@ -372,25 +374,27 @@ figures are those of ``signoff_05``:
      - Mean, FF
      - Pin from mean, FF
    * - ``clk``
-     - ``u_child_b.u_ingress.flit_r1[208]$_DFF_P_/CLK``
-     - 293.873 ps
-     - 0.255 ps early
-     - 177.637 ps
-     - 0.398 ps late
+     - ``u_broadcast.u_skid_b.g_entry[2].stored[160]$_DFF_P_/CLK``
+     - 291.584 ps
+     - 0.021 ps early
+     - 178.036 ps
+     - 0.155 ps early
    * - ``apb_pclk``
-     - ``u_apb.snapshot_copy[47]$_DFFE_PP_/CLK``
-     - 90.773 ps
-     - 0.009 ps late
-     - 51.441 ps
-     - 0.006 ps early
+     - ``u_apb.snapshot_copy[4]$_DFFE_PP_/CLK``
+     - 90.097 ps
+     - 0.030 ps late
+     - 50.197 ps
+     - 0.032 ps early
 
-Release 1.1's reference of ``clk`` was ``u_child_b.u_queue.g_entry[12].header[11]``, behind its
-entry's clock gate. The new bit's flop moved the mean of ``apb_pclk`` by 0.15 ps and with it the
-reference of that clock.
+Release 1.2's references were ``u_child_b.u_ingress.flit_r1[208]`` and
+``u_apb.snapshot_copy[47]``, chosen among the registers that no clock gate clocks, and release
+1.1's reference of ``clk`` was ``u_child_b.u_queue.g_entry[12].header[11]``, behind its entry's
+clock gate. Release 1.3's tree is new, so its references are new too.
 
 The reference pin serves the block's own netlist, SPEF and SDC. At the die level the
 neighbour's port registers are balanced to the same mean, which is 294 ps after the edge at
-``clk`` at SS and 178 ps at FF. With the Liberty model the tree's latency is inside the arcs
+``clk`` at SS and 178 ps at FF in release 1.2, and 291.6 and 178.0 ps in release 1.3
+(``make clock-mean``, within 5 ps). With the Liberty model the tree's latency is inside the arcs
 (the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` and ``apb_pclk``, and
 the clock-to-output, setup and hold arcs from the clock pins), so the die constrains the ports
 against the clock at the block's pins and needs no reference pin.
@@ -595,7 +599,7 @@ that started a batch without a credit.
 Power and IR drop
 -----------------
 
-Power was computed by ``signoff_06`` (64.58 mW, release 1.2's ``signoff_05`` 64.13 mW) at the
+Power was computed by ``signoff_07`` (64.46 mW, release 1.2's ``signoff_05`` 64.13 mW) at the
 typical corner over the steady part of the bench's workload run (``test=workload``, 498.7 to
 1,864.2 ns), in which the block sustains one flit per cycle:
 
@@ -609,25 +613,27 @@ typical corner over the steady part of the bench's workload run (``test=workload
    * - Sequential cells
      - 18.1
    * - Combinational cells
-     - 14.7
+     - 14.6
    * - SRAMs (four)
      - 25.1
    * - Total
-     - 64.6
+     - 64.5
 
-Release 1.3 has 2,266 hold buffers fewer than release 1.2, but they drew only 1.2 mW together,
+Release 1.3 has 2,273 hold buffers fewer than release 1.2, but they drew only 1.2 mW together,
 and the other repair buffers, the clock tree with its root delay cell and the flops' longer scan
 wires add more than they save (``runs/signoff_06.rst``). Leakage is 0.59 mW at TT. The activity
 comes from a simulation without cell delays, so glitch power is left out. The SRAM's share rests
 on its typical Liberty and is an estimate.
 
-Static IR drop in ``signoff_06`` is 1.12% (7.86 mV) on VDD and 1.00% (7.03 mV) on VSS, against
-release 1.2's 1.13% and 0.96%. The worst VSS point is where it was in release 1.2, beside child B's
-bank 1 (x = 219.3 um, y = 79.9 um). It was computed at the workload's power with the supply fed
-ideally at all M9 pin shapes (11 for VDD, 12 for VSS) and 3 mW for each SRAM. The drops of the
-block and the die add, so the die's grid must keep its own share at the block's pins under 1.88%
-on VDD and 2.00% on VSS to hold the specification's 3% per rail. Release 1.3 misses its target of
-no more VSS drop than release 1.2's by 0.04 points.
+Static IR drop in ``signoff_07`` is 0.94% (6.55 mV) on VDD, at child B's bank 0, and 0.83%
+(5.83 mV) on VSS, at a clock buffer near the centre (x = 128.7 um, y = 56.7 um), against release
+1.2's 1.13% and 0.96%. It was computed at the workload's power with the supply fed ideally at all
+M9 pin shapes (11 for VDD, 12 for VSS) and 3 mW for each SRAM. Release 1.3's first layout
+(``signoff_06``) read 1.12% and 1.00%, with its worst VSS point beside child B's bank 1 as in
+release 1.2. Release 1.3 adds a VDD and a VSS M7 strap in every 5.4 um over each bank, which take
+the bank's current up to M8 and M9 where it crosses them (``runs/ir_01.rst``). The drops of the
+block and the die add, so the die's grid may keep its share at the block's pins at release 1.2's
+1.87% on VDD and 2.04% on VSS and still hold the specification's 3% per rail.
 
 Pin order file
 --------------
@@ -649,28 +655,31 @@ Read-back of the views
 ``make views-check`` reads the views as an integrator would, and ``make views-check-bad`` shows
 its pin check failing on a damaged copy of the pin order file. A part that cannot run (a missing
 file, an unread line, an empty report) fails. The figures below come from ``make views-check``
-on the views that ``make views`` wrote from the layout and parasitics of ``signoff_05``, except
-the table of Liberty models against flat timing, which is release 1.1's (``signoff_04``). On
-``signoff_05`` that comparison again passed, with all 92 rows within 2 ps. The release run's own
-read-back is recorded in ``runs/release_1_2.rst``.
+on the views that ``make views`` wrote from release 1.3's layout and the parasitics of
+``signoff_07``. The release runs' own read-backs are recorded in ``runs/release_1_2.rst`` and
+``runs/release_1_3.rst``.
 
 Timing against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Each mode and corner is timed in a new OpenSTA session from ``scrubbird.v``, the corner's SPEF,
 the mode's SDC, the kit's Liberty of the corner and the SRAM's. The target fails where a worst
-slack differs from sign-off's figure by more than 2 ps, where TNS is not 0, or where a reference
-pin sees no rising edge of its clock. Sign-off times one corner a session and takes the register
-nearest that corner's mean, which on release 1.3's layout is ``u_uplink.out_flit[219]`` at SS and
-``u_child_b.u_headers.g_entry[3].stored[13]`` at FF. The hand-off SDC takes one register for both
-corners, the one whose early and late arrivals lie nearest those of sign-off's references. In
-``func`` it may be any register (``u_broadcast.u_skid_det.g_entry[2].stored[55]``, within 0.41
-ps). In ``shift`` it must be one that no clock gate clocks, and the nearest of the 1,823 such
-registers of ``clk`` (``u_broadcast.u_skid_b.out_flit[97]``) has a late arrival at SS 2.70 ps
-before that of sign-off's reference, because an ungated register's early and late arrivals lie
-closer together. The ``shift`` setup at SS therefore reads 2.70 ps better than sign-off, over the
-2 ps that the read-back allows, and ``make views-check`` fails there. This is open in release
-1.3. The figures are those of ``make views-check`` on ``signoff_06``.
+slack differs from sign-off's figure by more than 2 ps, where TNS is not 0, or where a held
+session leaves a register or a reference pin without a rising edge of its clock. Sign-off times
+one corner a session and takes the register nearest that corner's mean, which on release 1.3's
+layout is ``u_child_b.u_queue.g_entry[7].payload[160]`` at SS and
+``u_child_a.u_queue.g_entry[4].payload[228]`` at FF. The hand-off SDC takes one register for both
+corners and both modes, the one whose early and late arrivals lie nearest those of sign-off's
+references: ``u_broadcast.u_skid_b.g_entry[2].stored[160]``, within 0.46 ps of them.
+
+Up to ``signoff_06`` the ``shift`` file took its reference among the 1,823 registers of ``clk``
+that no clock gate clocks, so that a timer with the kit's Liberty as shipped would still see its
+clock. A gate widens the split between early and late arrival, and the nearest such register lay
+2.70 ps from sign-off's references on ``route_07`` and 3.20 ps on ``route_08``, over the 2 ps
+that the read-back allows, so the ``shift`` setup at SS failed it. The ``shift`` mode must be
+timed with the gates' arcs made unconditional in any case (below), and the ``shift`` file now
+takes the same reference as the functional one. The figures are those of ``make views-check`` on
+``signoff_07``:
 
 .. list-table::
    :header-rows: 1
@@ -684,57 +693,57 @@ closer together. The ``shift`` setup at SS therefore reads 2.70 ps better than s
      - TNS
    * - ``func``
      - SS
-     - 48.73
-     - 48.78
-     - 26.28
-     - 26.28
+     - 46.88
+     - 46.92
+     - 25.87
+     - 25.87
      - 0
    * - ``func``
      - FF
-     - 224.81
-     - 224.66
-     - 7.13
-     - 7.13
+     - 220.89
+     - 220.44
+     - 7.41
+     - 7.27
      - 0
    * - ``shift``
      - SS
-     - 115.12
-     - 112.42
-     - 26.28
-     - 26.28
+     - 85.49
+     - 85.53
+     - 25.87
+     - 25.87
      - 0
    * - ``shift``
      - FF
-     - 450.01
-     - 451.71
-     - 7.13
-     - 7.13
+     - 438.47
+     - 438.01
+     - 7.41
+     - 7.27
      - 0
    * - ``shift``, kit's Liberty as shipped
      - SS
-     - 115.12
-     - 112.42
-     - 29.22
-     - 26.28
+     - 391.89
+     - 85.53
+     - 29.26
+     - 25.87
      - 0
    * - ``shift``, kit's Liberty as shipped
      - FF
-     - 450.01
-     - 451.71
-     - 7.13
-     - 7.13
+     - 630.63
+     - 438.01
+     - 8.44
+     - 7.27
      - 0
 
 Note that the kit's clock gates (``ICGx*``) pass the clock only "when ENA or SE", and OpenSTA
 passes no rising edge through a gate whose SE is held at 1, as ``scan_en`` is in ``shift``. With
-the kit's files as they ship, the 20,942 registers behind the clock gates go untimed in that mode.
-The port budgets keep their reference now, so setup agrees with sign-off in ``shift`` too, but
-hold at SS reads 5.8 ps better than sign-off, because its worst path (a scan step into a gated
-entry) is not timed, and 1,081 inputs and 805 outputs of the fronthaul, local, parent and scan
-ports have no timed path in ``shift``, since their first or last register is behind a gate. The
-held ``shift`` rows therefore read a run-time copy of the kit's sequential Liberty whose gate arcs
-are unconditional (``scripts/clock_gate_arcs.sed``), as sign-off does, and an integrator who
-times the netlist in ``shift`` must do the same. The ``func`` rows read the kit's files unchanged.
+the kit's files as they ship, the 20,942 registers behind the clock gates go untimed in that mode,
+and so does the reference register of ``clk``, which a clock gate clocks. Every port budget
+of ``clk`` then has no clock, and the rows of the kit's Liberty above time only the ``apb_pclk``
+ports and the ungated registers: they read 306 ps more setup at SS than sign-off, and are not held.
+The held ``shift`` rows therefore read a run-time copy of the kit's sequential Liberty whose gate
+arcs are unconditional (``scripts/clock_gate_arcs.sed``), as sign-off does, and an integrator who
+times the netlist in ``shift`` must do the same: with the kit's files as shipped that mode is not
+timed. The ``func`` rows read the kit's files unchanged.
 
 Liberty models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -760,348 +769,348 @@ on the safe side, and the target fails where one is optimistic by more than 2 ps
      - Difference
    * - ``par_up_*``
      - clock to output, latest
-     - 526.23
-     - 525.80
-     - +0.43
-     - 288.51
-     - 288.27
-     - +0.24
+     - 532.53
+     - 532.08
+     - +0.45
+     - 295.70
+     - 295.70
+     - +0.00
    * - ``par_up_*``
      - clock to output, earliest
-     - 381.39
-     - 381.42
-     - -0.03
-     - 221.63
-     - 221.65
+     - 381.86
+     - 381.88
      - -0.02
+     - 223.24
+     - 223.45
+     - -0.21
    * - ``par_dn_ready``
      - clock to output, latest
-     - 496.99
-     - 496.91
-     - +0.08
-     - 285.62
-     - 285.59
+     - 519.53
+     - 519.36
+     - +0.17
+     - 292.70
+     - 292.67
      - +0.03
    * - ``par_dn_ready``
      - clock to output, earliest
-     - 421.08
-     - 421.04
-     - +0.04
-     - 248.00
-     - 248.11
-     - -0.11
+     - 435.67
+     - 435.68
+     - -0.01
+     - 253.48
+     - 253.49
+     - -0.01
    * - ``cha_dn_*``
      - clock to output, latest
-     - 534.77
-     - 534.43
-     - +0.34
-     - 309.16
-     - 308.88
-     - +0.28
-   * - ``cha_dn_*``
-     - clock to output, earliest
-     - 377.83
-     - 378.17
-     - -0.34
-     - 226.10
-     - 226.16
-     - -0.06
-   * - ``chb_dn_*``
-     - clock to output, latest
-     - 602.31
-     - 602.04
-     - +0.27
-     - 330.35
-     - 330.27
-     - +0.08
-   * - ``chb_dn_*``
-     - clock to output, earliest
-     - 368.62
-     - 368.61
-     - +0.01
-     - 219.34
-     - 219.56
-     - -0.22
-   * - ``cha_up_*``, ``chb_up_*``
-     - clock to output, latest
-     - 519.19
-     - 519.22
-     - -0.03
-     - 299.80
-     - 299.89
-     - -0.09
-   * - ``cha_up_*``, ``chb_up_*``
-     - clock to output, earliest
-     - 419.99
-     - 419.86
-     - +0.13
-     - 244.53
-     - 244.67
-     - -0.14
-   * - ``det_out_*``
-     - clock to output, latest
-     - 515.45
-     - 514.89
-     - +0.56
-     - 286.88
-     - 286.72
-     - +0.16
-   * - ``det_out_*``
-     - clock to output, earliest
-     - 374.52
-     - 374.56
-     - -0.04
-     - 219.89
-     - 219.89
+     - 557.74
+     - 557.74
      - +0.00
-   * - ``fh_out_*``
-     - clock to output, latest
-     - 497.28
-     - 497.43
+     - 315.89
+     - 316.01
+     - -0.12
+   * - ``cha_dn_*``
+     - clock to output, earliest
+     - 374.94
+     - 375.35
+     - -0.41
+     - 228.06
+     - 228.21
      - -0.15
-     - 281.74
-     - 281.79
+   * - ``chb_dn_*``
+     - clock to output, latest
+     - 593.13
+     - 592.95
+     - +0.18
+     - 334.71
+     - 334.70
+     - +0.01
+   * - ``chb_dn_*``
+     - clock to output, earliest
+     - 370.33
+     - 370.45
+     - -0.12
+     - 226.83
+     - 226.82
+     - +0.01
+   * - ``cha_up_*``, ``chb_up_*``
+     - clock to output, latest
+     - 540.47
+     - 540.29
+     - +0.18
+     - 308.88
+     - 308.78
+     - +0.10
+   * - ``cha_up_*``, ``chb_up_*``
+     - clock to output, earliest
+     - 420.05
+     - 420.41
+     - -0.36
+     - 248.54
+     - 248.62
+     - -0.08
+   * - ``det_out_*``
+     - clock to output, latest
+     - 538.17
+     - 537.88
+     - +0.29
+     - 295.90
+     - 295.87
+     - +0.03
+   * - ``det_out_*``
+     - clock to output, earliest
+     - 378.07
+     - 378.18
+     - -0.11
+     - 224.14
+     - 224.19
      - -0.05
    * - ``fh_out_*``
-     - clock to output, earliest
-     - 364.95
-     - 365.09
-     - -0.14
-     - 212.21
-     - 212.29
-     - -0.08
-   * - ``loc_in_ready``
      - clock to output, latest
-     - 514.41
-     - 514.22
-     - +0.19
-     - 290.09
-     - 289.98
-     - +0.11
-   * - ``loc_in_ready``
+     - 525.77
+     - 525.36
+     - +0.41
+     - 290.91
+     - 290.71
+     - +0.20
+   * - ``fh_out_*``
      - clock to output, earliest
-     - 430.73
-     - 430.80
-     - -0.07
-     - 250.86
-     - 250.93
-     - -0.07
-   * - ``apb_*``
-     - clock to output, latest
-     - 266.45
-     - 266.07
-     - +0.38
-     - 136.28
-     - 136.16
-     - +0.12
-   * - ``apb_*``
-     - clock to output, earliest
-     - 181.25
-     - 181.29
-     - -0.04
-     - 99.33
-     - 99.37
-     - -0.04
-   * - ``scan_out[0:15]``
-     - clock to output, latest
-     - 551.50
-     - 551.52
-     - -0.02
-     - 326.89
-     - 326.81
-     - +0.08
-   * - ``scan_out[0:15]``
-     - clock to output, earliest
-     - 376.48
-     - 376.76
-     - -0.28
-     - 222.81
-     - 222.98
-     - -0.17
-   * - ``scan_out[16]``
-     - clock to output, latest
-     - 201.59
-     - 201.45
-     - +0.14
-     - 112.62
-     - 112.56
-     - +0.06
-   * - ``scan_out[16]``
-     - clock to output, earliest
-     - 168.65
-     - 168.64
-     - +0.01
-     - 97.77
-     - 97.81
-     - -0.04
-   * - ``par_dn_*``
-     - setup to clk
-     - -12.98
-     - -12.97
-     - -0.01
-     - -29.86
-     - -29.82
-     - -0.04
-   * - ``par_dn_*``
-     - hold to clk
-     - 234.40
-     - 234.35
-     - +0.05
-     - 153.65
-     - 153.63
+     - 371.17
+     - 371.15
      - +0.02
-   * - ``par_up_*``
-     - setup to clk
-     - -95.56
-     - -95.48
-     - -0.08
-     - -77.74
-     - -77.75
-     - +0.01
-   * - ``par_up_*``
-     - hold to clk
-     - 214.77
-     - 214.66
-     - +0.11
-     - 145.18
-     - 145.23
+     - 213.88
+     - 213.93
      - -0.05
-   * - ``cha_up_*``
-     - setup to clk
-     - -31.60
-     - -31.51
-     - -0.09
-     - -56.34
-     - -56.37
-     - +0.03
-   * - ``cha_up_*``
-     - hold to clk
-     - 202.58
-     - 202.57
-     - +0.01
-     - 141.60
-     - 141.64
-     - -0.04
-   * - ``chb_up_*``
-     - setup to clk
-     - -35.35
-     - -35.32
-     - -0.03
-     - -60.04
-     - -60.07
-     - +0.03
-   * - ``chb_up_*``
-     - hold to clk
-     - 219.49
-     - 219.38
-     - +0.11
-     - 148.03
-     - 148.04
-     - -0.01
-   * - ``cha_dn_*``, ``chb_dn_*``, ``det_out_*``
-     - setup to clk
-     - 106.35
-     - 106.42
-     - -0.07
-     - 34.87
-     - 34.81
-     - +0.06
-   * - ``cha_dn_*``, ``chb_dn_*``, ``det_out_*``
-     - hold to clk
-     - 187.12
-     - 186.91
+   * - ``loc_in_ready``
+     - clock to output, latest
+     - 516.29
+     - 516.05
+     - +0.24
+     - 296.58
+     - 296.37
      - +0.21
-     - 131.02
-     - 131.06
-     - -0.04
-   * - ``loc_in_*``
-     - setup to clk
-     - 87.34
-     - 87.40
-     - -0.06
-     - 29.93
-     - 29.89
-     - +0.04
-   * - ``loc_in_*``
-     - hold to clk
-     - 218.62
-     - 218.58
-     - +0.04
-     - 144.45
-     - 144.49
-     - -0.04
-   * - ``fh_in_*``
-     - setup to clk
-     - 23.60
-     - 23.65
-     - -0.05
-     - -11.02
-     - -11.07
-     - +0.05
-   * - ``fh_in_*``
-     - hold to clk
-     - 227.06
-     - 227.05
-     - +0.01
-     - 148.63
-     - 148.70
-     - -0.07
+   * - ``loc_in_ready``
+     - clock to output, earliest
+     - 434.04
+     - 434.21
+     - -0.17
+     - 257.11
+     - 257.21
+     - -0.10
    * - ``apb_*``
-     - setup to apb_pclk
-     - 485.41
-     - 485.36
-     - +0.05
-     - 223.15
-     - 223.14
-     - +0.01
+     - clock to output, latest
+     - 250.88
+     - 250.64
+     - +0.24
+     - 128.67
+     - 128.59
+     - +0.08
    * - ``apb_*``
-     - hold to apb_pclk
-     - -20.02
-     - -20.04
-     - +0.02
-     - 5.22
-     - 5.23
-     - -0.01
-   * - ``scan_in[0:15]``
-     - setup to clk
-     - -40.51
-     - -40.48
-     - -0.03
-     - -51.99
-     - -51.96
-     - -0.03
-   * - ``scan_in[0:15]``
-     - hold to clk
-     - 240.42
-     - 240.20
-     - +0.22
-     - 152.73
-     - 152.75
-     - -0.02
-   * - ``scan_in[16]``
-     - setup to apb_pclk
-     - 38.81
-     - 38.82
-     - -0.01
-     - 8.28
-     - 8.28
+     - clock to output, earliest
+     - 186.73
+     - 186.73
      - +0.00
+     - 100.16
+     - 100.19
+     - -0.03
+   * - ``scan_out[0:15]``
+     - clock to output, latest
+     - 544.92
+     - 544.76
+     - +0.16
+     - 323.33
+     - 323.37
+     - -0.04
+   * - ``scan_out[0:15]``
+     - clock to output, earliest
+     - 382.51
+     - 382.55
+     - -0.04
+     - 228.54
+     - 228.57
+     - -0.03
+   * - ``scan_out[16]``
+     - clock to output, latest
+     - 210.05
+     - 209.88
+     - +0.17
+     - 115.04
+     - 114.96
+     - +0.08
+   * - ``scan_out[16]``
+     - clock to output, earliest
+     - 184.03
+     - 184.02
+     - +0.01
+     - 101.17
+     - 101.22
+     - -0.05
+   * - ``par_dn_*``
+     - setup to clk
+     - -27.27
+     - -27.32
+     - +0.05
+     - -44.71
+     - -44.73
+     - +0.02
+   * - ``par_dn_*``
+     - hold to clk
+     - 242.70
+     - 242.72
+     - -0.02
+     - 151.59
+     - 151.63
+     - -0.04
+   * - ``par_up_*``
+     - setup to clk
+     - -30.01
+     - -30.10
+     - +0.09
+     - -57.81
+     - -57.86
+     - +0.05
+   * - ``par_up_*``
+     - hold to clk
+     - 172.67
+     - 172.67
+     - +0.00
+     - 136.04
+     - 136.07
+     - -0.03
+   * - ``cha_up_*``
+     - setup to clk
+     - 14.36
+     - 14.20
+     - +0.16
+     - -46.83
+     - -46.87
+     - +0.04
+   * - ``cha_up_*``
+     - hold to clk
+     - 201.38
+     - 201.38
+     - +0.00
+     - 148.62
+     - 148.63
+     - -0.01
+   * - ``chb_up_*``
+     - setup to clk
+     - -1.18
+     - -1.27
+     - +0.09
+     - -51.43
+     - -51.45
+     - +0.02
+   * - ``chb_up_*``
+     - hold to clk
+     - 215.82
+     - 215.81
+     - +0.01
+     - 146.77
+     - 146.77
+     - +0.00
+   * - ``cha_dn_*``, ``chb_dn_*``, ``det_out_*``
+     - setup to clk
+     - 76.90
+     - 76.87
+     - +0.03
+     - 14.93
+     - 14.94
+     - -0.01
+   * - ``cha_dn_*``, ``chb_dn_*``, ``det_out_*``
+     - hold to clk
+     - 193.05
+     - 193.08
+     - -0.03
+     - 138.87
+     - 138.89
+     - -0.02
+   * - ``loc_in_*``
+     - setup to clk
+     - 142.33
+     - 143.66
+     - -1.33
+     - 42.88
+     - 42.81
+     - +0.07
+   * - ``loc_in_*``
+     - hold to clk
+     - 200.07
+     - 200.12
+     - -0.05
+     - 137.15
+     - 137.15
+     - +0.00
+   * - ``fh_in_*``
+     - setup to clk
+     - 48.70
+     - 48.76
+     - -0.06
+     - 0.02
+     - 0.08
+     - -0.06
+   * - ``fh_in_*``
+     - hold to clk
+     - 244.98
+     - 244.95
+     - +0.03
+     - 152.58
+     - 152.63
+     - -0.05
+   * - ``apb_*``
+     - setup to apb_pclk
+     - 488.55
+     - 488.56
+     - -0.01
+     - 231.83
+     - 231.85
+     - -0.02
+   * - ``apb_*``
+     - hold to apb_pclk
+     - 3.60
+     - 3.56
+     - +0.04
+     - 13.61
+     - 13.62
+     - -0.01
+   * - ``scan_in[0:15]``
+     - setup to clk
+     - 11.79
+     - 11.77
+     - +0.02
+     - -36.67
+     - -36.63
+     - -0.04
+   * - ``scan_in[0:15]``
+     - hold to clk
+     - 238.37
+     - 238.38
+     - -0.01
+     - 150.66
+     - 150.69
+     - -0.03
+   * - ``scan_in[16]``
+     - setup to apb_pclk
+     - 38.67
+     - 38.69
+     - -0.02
+     - 11.27
+     - 11.26
+     - +0.01
    * - ``scan_in[16]``
      - hold to apb_pclk
-     - 4.85
-     - 4.82
-     - +0.03
-     - 15.53
-     - 15.53
+     - 6.99
+     - 6.97
+     - +0.02
+     - 14.91
+     - 14.91
      - +0.00
    * - ``rst_n``
      - setup to clk
-     - -241.44
-     - -241.33
-     - -0.11
-     - -151.82
-     - -151.85
+     - -235.56
+     - -235.59
      - +0.03
+     - -152.24
+     - -152.25
+     - +0.01
    * - ``rst_n``
      - hold to clk
      - none
@@ -1112,11 +1121,11 @@ on the safe side, and the target fails where one is optimistic by more than 2 ps
      - -
    * - ``apb_presetn``
      - setup to apb_pclk
-     - -31.68
-     - -31.66
+     - -31.65
+     - -31.63
      - -0.02
-     - -24.71
-     - -24.70
+     - -23.36
+     - -23.35
      - -0.01
    * - ``apb_presetn``
      - hold to apb_pclk
@@ -1127,9 +1136,11 @@ on the safe side, and the target fails where one is optimistic by more than 2 ps
      - none
      - -
 
-All values are in ps, and every row agrees within 0.6 ps. The model of the downstream readies
-(``cha_dn_ready``, ``chb_dn_ready``, ``det_out_ready``) asks 106.35 ps of setup at SS, against
-106.42 ps in flat timing. Release 1.0's model asked 7 ps more there. The layout tool's timer adds
+All values are in ps, and every row agrees within 0.5 ps but one: the model of ``loc_in_*``
+asks 142.33 ps of setup at SS, against 143.66 ps in flat timing, 1.33 ps less, within the 2 ps
+that the target allows. The model of the downstream readies (``cha_dn_ready``, ``chb_dn_ready``,
+``det_out_ready``) asks 76.90 ps of setup at SS, against 76.87 ps in flat timing. Release 1.0's
+model asked 7 ps more there than flat timing did. The layout tool's timer adds
 a delay where two inputs of one gate on one net switch together, as the select of a skid buffer's
 output multiplexer does, and sign-off and OpenSTA add none. ``tools/views.tcl`` turns that delay
 off for the model sessions. The resets have no hold row, since their hold is false in the
@@ -1180,9 +1191,10 @@ Limits of the views
 * The SRAM has a typical timing view only, and an abstract without layout. Paths into and out of
   it, the SRAM's power, and DRC and LVS over it are estimates. Sign-off derates it by 10%, and DRC
   and LVS take it as its LEF pins.
-* The DRC deck of sign-off covered 89 of the die's 442 windows in ``signoff_06``, as in
+* The DRC deck of sign-off covered 89 of the die's 442 windows in ``signoff_07``, as in
   ``signoff_05``, where they held 27% of the metal-only patch's wire and none of its spares
-  (``runs/release_1_2.rst``). The kit has no
+  (``runs/release_1_2.rst``). In ``signoff_07`` 20 of the 46 M7 straps over the banks lie in part
+  in those windows (``runs/signoff_07.rst``). The kit has no
   antenna rules, so antennas are unchecked, and no LVS deck, so sign-off traced the metal to the
   cells' pins without extracting devices.
 * The timing models are written in ``func`` only. The ``shift`` mode is timed on the netlist, the

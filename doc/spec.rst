@@ -619,7 +619,14 @@ wires, reads the constraints again so that the port budgets count from the route
 and gives each endpoint under 8 ps a delay cell in front of its pin, sized by what it lacks. The
 new cells are legalized with every other cell locked, and only their nets are routed again. The
 stage runs in rounds until nothing is left under 8 ps, and stops after three with an error. On
-release 1.3's layout it found nothing to repair, and sign-off reads +7.1 ps at FF.
+release 1.3's layout it found nothing to repair.
+
+Before its rounds the same stage recovers power. Every LVT cell whose paths keep setup slack
+takes its RVT twin, which has the same footprint and pins, so no wire changes: the flops, which
+the flow places in LVT, draw about 6% less at their clock pins in RVT. Clock tree cells, clock
+gates, ties and the spares keep their master. The cells go in steps of slack, and those on any
+path left under 35 ps of setup on the flow's extraction go back. An RVT cell is slower, so hold
+only gains (``runs/power_01.rst``).
 
 Size
 ----

@@ -21,11 +21,14 @@ release_1_0 by module. Nor does `hold_01 <hold_01.rst>`_, which counts the hold 
 which does the same on release 1.3's layout (``route_07``) and sets what each cause returned
 beside hold_01's estimate. Nor does `shift_01 <shift_01.rst>`_, which
 times the ``shift`` mode of release 1.2's layout with ``scan_en`` free and the kit's Liberty as
-shipped. The ``route`` runs of release 1.1 give the area of the floorplan check
+shipped. `ir_01 <ir_01.rst>`_ traces the static drop beside child B's banks and tries supply
+straps over the banks on ``route_07``'s routed layout before ``route_08`` takes them. The ``route`` runs of release 1.1 give the area of the floorplan check
 (cells, taps and spares), and their WNS is sign-off's where its timing checks ran and the flow's
 own estimate otherwise. ``signoff.csv`` was renewed once for release 1.1, by ``signoff_04``, and
 once for release 1.2, by ``signoff_05``, which judged the metal-only patch on release 1.1's
-layout. That patch changes no cell, so its area is release 1.1's.
+layout. That patch changes no cell, so its area is release 1.1's. For release 1.3 it was renewed
+by ``signoff_06`` on ``route_07`` and by ``signoff_07`` on ``route_08``, which adds the bank
+straps.
 
 .. list-table::
    :header-rows: 1
@@ -204,3 +207,20 @@ layout. That patch changes no cell, so its area is release 1.1's.
      - 14 edges, free tracks
      - 0
      - 11,803
+   * - `route_08 <ir_01.rst>`_
+     - routed, ``route_07`` with M7 straps over the SRAM banks added ahead of global routing;
+       placement and tree are ``route_07``'s, byte for byte
+     - +46.9
+     - 0
+     - +8.75 (flow)
+     - 19 edges, free tracks
+     - 0
+     - 11,906
+   * - `signoff_07 <signoff_07.rst>`_
+     - routed (``route_08``), whole sign-off run with ``--record``, SIGNOFF PASS
+     - +46.9
+     - 0
+     - +7.3 (FF)
+     - 19 edges, free tracks
+     - 0
+     - 11,799
