@@ -14,11 +14,11 @@ scrubbird,core_area_um2,39643.6
 scrubbird,die_area_um2,41432.4
 scrubbird,excepted_endpoints,2276
 scrubbird,exceptions,17
-scrubbird,hold_slack_ns,0.007266
+scrubbird,hold_slack_ns,0.009644
 scrubbird,max_delays_ns,0.889
 scrubbird,period_ns,0.889
-scrubbird,power_mw,64.4633
-scrubbird,setup_slack_ns,0.046916
+scrubbird,power_mw,63.3419
+scrubbird,setup_slack_ns,0.046822
 scrubbird,synth_cells,40867
 scrubbird,timed_endpoints,97741
 scrubbird,wire_length_um,725294
