@@ -8,9 +8,9 @@ that configures the tree. The ports and registers are specified in :doc:`interfa
 architecture in :doc:`spec`.
 
 Release 1.3 is a new full layout of release 1.2's RTL in release 1.2's footprint, made from
-the RTL by ``make flow-final`` (layout run ``route_08``: ``route_07`` of ``runs/route_06_07.rst``
-with supply straps over the SRAM banks, ``runs/ir_01.rst``). The whole sign-off run
-``signoff_07`` judged it, and the release run ``release_1_3``, a clean ``make signoff
+the RTL by ``make flow-final`` (layout run ``route_09``: ``route_07`` of ``runs/route_06_07.rst``
+with supply straps over the SRAM banks, ``runs/ir_01.rst``, and RVT cells where setup allows,
+``runs/power_01.rst``). The whole sign-off run ``signoff_08`` judged it, and the release run ``release_1_3``, a clean ``make signoff
 SIGNOFF_FLAGS=--release`` of the release commit, builds it again. Release 1.2's layout was
 release 1.1's with a metal-only patch (Changes in release 1.2 below). Each figure below names the
 run or file that it comes from.
@@ -40,15 +40,18 @@ stay as they were. Every mask is new, since every cell is placed again.
      - unchanged
      - ``make lef-check`` against ``signoff/lef_1_2.summary``
    * - Mean clock arrival of ``clk`` at SS and FF
-     - 291.6 and 178.0 ps (293.9 and 177.6 ps)
-     - ``make clock-mean`` on ``signoff_07``'s parasitics, within 5 ps
+     - 291.4 and 177.9 ps (293.9 and 177.6 ps)
+     - ``make clock-mean`` on ``signoff_08``'s parasitics, within 5 ps
    * - Mean clock arrival of ``apb_pclk`` at SS and FF
-     - 90.1 and 50.2 ps (90.8 and 51.4 ps)
+     - 90.0 and 50.1 ps (90.8 and 51.4 ps)
      - ``make clock-mean``
    * - Static IR drop, ``VDD`` and ``VSS``
-     - 0.94% and 0.83% (1.13% and 0.96%), with M7 straps over the SRAM banks, so the die's share
+     - 0.93% and 0.83% (1.13% and 0.96%), with M7 straps over the SRAM banks, so the die's share
        may stay as it was (Power and IR drop below)
-     - sign-off ``ir`` in ``signoff_07``
+     - sign-off ``ir`` in ``signoff_08``
+   * - Workload power at TT
+     - 63.3 mW (64.1 mW), with 22,981 cells in RVT, 22,029 of them flops
+     - sign-off ``power`` in ``signoff_08``
    * - ``STATUS.config_refused``
      - a scan flop of the synthesized netlist, ``u_apb.config_refused``, on chain 16 of
        ``apb_pclk`` (139 flops), reached by the scan shift check
@@ -68,8 +71,8 @@ The die's neighbours are balanced to the block's mean clock arrival, so a new tr
 where the old one did. The flow does that with a delay cell between the clock pin and the root
 buffer (:doc:`spec`, Clock tree and scan). The new tree also has fewer hold buffers, because the
 scan chains now keep each clock gate's flops together and the hold margins follow what routing
-took from each class of path. Worst hold is +7.3 ps at FF and +25.9 ps at SS in both modes
-(release 1.2 +6.8 and +24.0 ps), and setup at SS +46.9 ps (+57.3 ps), in ``signoff_07``.
+took from each class of path. Worst hold is +9.6 ps at FF and +26.3 ps at SS in both modes
+(release 1.2 +6.8 and +24.0 ps), and setup at SS +46.8 ps (+57.3 ps), in ``signoff_08``.
 
 Changes in release 1.2
 ----------------------
@@ -362,7 +365,7 @@ and both modes, the one whose early and late arrivals at SS and FF lie nearest t
 references, measured on sign-off's parasitics of both corners in one session. It may stand behind
 a clock gate, as sign-off's own references do, and then a timer that holds ``scan_en`` at 1 with
 the kit's Liberty as shipped sees no clock at it (Timing against sign-off below). The figures are
-those of ``signoff_07``, whose means are sign-off's own:
+those of ``signoff_08``, whose means are sign-off's own:
 
 .. list-table::
    :header-rows: 1
@@ -374,17 +377,17 @@ those of ``signoff_07``, whose means are sign-off's own:
      - Mean, FF
      - Pin from mean, FF
    * - ``clk``
-     - ``u_broadcast.u_skid_b.g_entry[2].stored[160]$_DFF_P_/CLK``
-     - 291.584 ps
-     - 0.021 ps early
-     - 178.036 ps
-     - 0.155 ps early
+     - ``u_broadcast.u_skid_det.g_entry[4].stored[44]$_DFF_P_/CLK``
+     - 291.378 ps
+     - 0.017 ps late
+     - 177.875 ps
+     - 0.070 ps late
    * - ``apb_pclk``
-     - ``u_apb.snapshot_copy[4]$_DFFE_PP_/CLK``
-     - 90.097 ps
-     - 0.030 ps late
-     - 50.197 ps
-     - 0.032 ps early
+     - ``u_apb.snapshot_copy[2]$_DFFE_PP_/CLK``
+     - 89.953 ps
+     - 0.017 ps late
+     - 50.091 ps
+     - 0.045 ps early
 
 Release 1.2's references were ``u_child_b.u_ingress.flit_r1[208]`` and
 ``u_apb.snapshot_copy[47]``, chosen among the registers that no clock gate clocks, and release
@@ -393,7 +396,7 @@ clock gate. Release 1.3's tree is new, so its references are new too.
 
 The reference pin serves the block's own netlist, SPEF and SDC. At the die level the
 neighbour's port registers are balanced to the same mean, which is 294 ps after the edge at
-``clk`` at SS and 178 ps at FF in release 1.2, and 291.6 and 178.0 ps in release 1.3
+``clk`` at SS and 178 ps at FF in release 1.2, and 291.4 and 177.9 ps in release 1.3
 (``make clock-mean``, within 5 ps). With the Liberty model the tree's latency is inside the arcs
 (the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` and ``apb_pclk``, and
 the clock-to-output, setup and hold arcs from the clock pins), so the die constrains the ports
@@ -599,7 +602,7 @@ that started a batch without a credit.
 Power and IR drop
 -----------------
 
-Power was computed by ``signoff_07`` (64.46 mW, release 1.2's ``signoff_05`` 64.13 mW) at the
+Power was computed by ``signoff_08`` (63.34 mW, release 1.2's ``signoff_05`` 64.13 mW) at the
 typical corner over the steady part of the bench's workload run (``test=workload``, 498.7 to
 1,864.2 ns), in which the block sustains one flit per cycle:
 
@@ -611,22 +614,25 @@ typical corner over the steady part of the bench's workload run (``test=workload
    * - Clock network
      - 6.6
    * - Sequential cells
-     - 18.1
+     - 17.1
    * - Combinational cells
      - 14.6
    * - SRAMs (four)
      - 25.1
    * - Total
-     - 64.5
+     - 63.3
 
 Release 1.3 has 2,273 hold buffers fewer than release 1.2, but they drew only 1.2 mW together,
 and the other repair buffers, the clock tree with its root delay cell and the flops' longer scan
-wires add more than they save (``runs/signoff_06.rst``). Leakage is 0.59 mW at TT. The activity
+wires added more than they saved (``runs/signoff_06.rst``). The power falls below release 1.2's
+because the flops and the logic with setup slack to spare are RVT cells in release 1.3
+(``runs/power_01.rst``): the flops draw 17.1 mW where release 1.3's first layout drew 18.1 mW.
+Leakage is 0.54 mW at TT. The activity
 comes from a simulation without cell delays, so glitch power is left out. The SRAM's share rests
 on its typical Liberty and is an estimate.
 
-Static IR drop in ``signoff_07`` is 0.94% (6.55 mV) on VDD, at child B's bank 0, and 0.83%
-(5.83 mV) on VSS, at a clock buffer near the centre (x = 128.7 um, y = 56.7 um), against release
+Static IR drop in ``signoff_08`` is 0.93% (6.54 mV) on VDD, at child B's bank 0, and 0.83%
+(5.78 mV) on VSS, just below that bank (x = 226.5 um, y = 31.9 um), against release
 1.2's 1.13% and 0.96%. It was computed at the workload's power with the supply fed ideally at all
 M9 pin shapes (11 for VDD, 12 for VSS) and 3 mW for each SRAM. Release 1.3's first layout
 (``signoff_06``) read 1.12% and 1.00%, with its worst VSS point beside child B's bank 1 as in
@@ -656,7 +662,7 @@ Read-back of the views
 its pin check failing on a damaged copy of the pin order file. A part that cannot run (a missing
 file, an unread line, an empty report) fails. The figures below come from ``make views-check``
 on the views that ``make views`` wrote from release 1.3's layout and the parasitics of
-``signoff_07``. The release runs' own read-backs are recorded in ``runs/release_1_2.rst`` and
+``signoff_08``. The release runs' own read-backs are recorded in ``runs/release_1_2.rst`` and
 ``runs/release_1_3.rst``.
 
 Timing against sign-off
@@ -667,10 +673,10 @@ the mode's SDC, the kit's Liberty of the corner and the SRAM's. The target fails
 slack differs from sign-off's figure by more than 2 ps, where TNS is not 0, or where a held
 session leaves a register or a reference pin without a rising edge of its clock. Sign-off times
 one corner a session and takes the register nearest that corner's mean, which on release 1.3's
-layout is ``u_child_b.u_queue.g_entry[7].payload[160]`` at SS and
-``u_child_a.u_queue.g_entry[4].payload[228]`` at FF. The hand-off SDC takes one register for both
-corners and both modes, the one whose early and late arrivals lie nearest those of sign-off's
-references: ``u_broadcast.u_skid_b.g_entry[2].stored[160]``, within 0.46 ps of them.
+layout is ``u_broadcast.u_skid_a.g_entry[1].stored[270]`` at SS and
+``u_broadcast.u_skid_det.g_entry[1].stored[60]`` at FF. The hand-off SDC takes one register for
+both corners and both modes, the one whose early and late arrivals lie nearest those of
+sign-off's references: ``u_broadcast.u_skid_det.g_entry[4].stored[44]``, within 0.22 ps of them.
 
 Up to ``signoff_06`` the ``shift`` file took its reference among the 1,823 registers of ``clk``
 that no clock gate clocks, so that a timer with the kit's Liberty as shipped would still see its
@@ -679,7 +685,7 @@ clock. A gate widens the split between early and late arrival, and the nearest s
 that the read-back allows, so the ``shift`` setup at SS failed it. The ``shift`` mode must be
 timed with the gates' arcs made unconditional in any case (below), and the ``shift`` file now
 takes the same reference as the functional one. The figures are those of ``make views-check`` on
-``signoff_07``:
+``signoff_08``:
 
 .. list-table::
    :header-rows: 1
@@ -693,45 +699,45 @@ takes the same reference as the functional one. The figures are those of ``make 
      - TNS
    * - ``func``
      - SS
-     - 46.88
-     - 46.92
-     - 25.87
-     - 25.87
+     - 46.61
+     - 46.82
+     - 26.27
+     - 26.27
      - 0
    * - ``func``
      - FF
-     - 220.89
-     - 220.44
-     - 7.41
-     - 7.27
+     - 220.48
+     - 220.47
+     - 9.64
+     - 9.64
      - 0
    * - ``shift``
      - SS
-     - 85.49
-     - 85.53
-     - 25.87
-     - 25.87
+     - 65.87
+     - 66.09
+     - 26.27
+     - 26.27
      - 0
    * - ``shift``
      - FF
-     - 438.47
-     - 438.01
-     - 7.41
-     - 7.27
+     - 435.99
+     - 435.99
+     - 9.64
+     - 9.64
      - 0
    * - ``shift``, kit's Liberty as shipped
      - SS
-     - 391.89
-     - 85.53
-     - 29.26
-     - 25.87
+     - 289.23
+     - 66.09
+     - 29.85
+     - 26.27
      - 0
    * - ``shift``, kit's Liberty as shipped
      - FF
-     - 630.63
-     - 438.01
-     - 8.44
-     - 7.27
+     - 595.97
+     - 435.99
+     - 9.64
+     - 9.64
      - 0
 
 Note that the kit's clock gates (``ICGx*``) pass the clock only "when ENA or SE", and OpenSTA
@@ -739,7 +745,7 @@ passes no rising edge through a gate whose SE is held at 1, as ``scan_en`` is in
 the kit's files as they ship, the 20,942 registers behind the clock gates go untimed in that mode,
 and so does the reference register of ``clk``, which a clock gate clocks. Every port budget
 of ``clk`` then has no clock, and the rows of the kit's Liberty above time only the ``apb_pclk``
-ports and the ungated registers: they read 306 ps more setup at SS than sign-off, and are not held.
+ports and the ungated registers: they read 223 ps more setup at SS than sign-off, and are not held.
 The held ``shift`` rows therefore read a run-time copy of the kit's sequential Liberty whose gate
 arcs are unconditional (``scripts/clock_gate_arcs.sed``), as sign-off does, and an integrator who
 times the netlist in ``shift`` must do the same: with the kit's files as shipped that mode is not
@@ -769,276 +775,276 @@ on the safe side, and the target fails where one is optimistic by more than 2 ps
      - Difference
    * - ``par_up_*``
      - clock to output, latest
-     - 532.53
-     - 532.08
-     - +0.45
-     - 295.70
-     - 295.70
-     - +0.00
+     - 568.53
+     - 568.35
+     - +0.18
+     - 308.08
+     - 308.07
+     - +0.01
    * - ``par_up_*``
      - clock to output, earliest
-     - 381.86
-     - 381.88
-     - -0.02
-     - 223.24
-     - 223.45
+     - 402.09
+     - 402.12
+     - -0.03
+     - 229.86
+     - 230.07
      - -0.21
    * - ``par_dn_ready``
      - clock to output, latest
-     - 519.53
-     - 519.36
-     - +0.17
-     - 292.70
-     - 292.67
+     - 551.55
+     - 551.43
+     - +0.12
+     - 303.19
+     - 303.16
      - +0.03
    * - ``par_dn_ready``
      - clock to output, earliest
-     - 435.67
-     - 435.68
+     - 461.32
+     - 461.33
      - -0.01
-     - 253.48
-     - 253.49
+     - 261.84
+     - 261.85
      - -0.01
    * - ``cha_dn_*``
      - clock to output, latest
-     - 557.74
-     - 557.74
+     - 579.95
+     - 579.95
      - +0.00
-     - 315.89
-     - 316.01
-     - -0.12
+     - 321.44
+     - 321.55
+     - -0.11
    * - ``cha_dn_*``
      - clock to output, earliest
-     - 374.94
-     - 375.35
+     - 374.88
+     - 375.29
      - -0.41
-     - 228.06
-     - 228.21
-     - -0.15
+     - 228.01
+     - 228.17
+     - -0.16
    * - ``chb_dn_*``
      - clock to output, latest
-     - 593.13
-     - 592.95
-     - +0.18
-     - 334.71
-     - 334.70
+     - 593.73
+     - 593.58
+     - +0.15
+     - 334.57
+     - 334.56
      - +0.01
    * - ``chb_dn_*``
      - clock to output, earliest
-     - 370.33
-     - 370.45
+     - 369.78
+     - 369.90
      - -0.12
-     - 226.83
-     - 226.82
-     - +0.01
+     - 226.76
+     - 226.76
+     - +0.00
    * - ``cha_up_*``, ``chb_up_*``
      - clock to output, latest
-     - 540.47
-     - 540.29
-     - +0.18
-     - 308.88
-     - 308.78
-     - +0.10
+     - 574.89
+     - 574.65
+     - +0.24
+     - 319.88
+     - 319.75
+     - +0.13
    * - ``cha_up_*``, ``chb_up_*``
      - clock to output, earliest
-     - 420.05
-     - 420.41
-     - -0.36
-     - 248.54
-     - 248.62
+     - 446.08
+     - 446.43
+     - -0.35
+     - 256.99
+     - 257.07
      - -0.08
    * - ``det_out_*``
      - clock to output, latest
-     - 538.17
-     - 537.88
-     - +0.29
-     - 295.90
-     - 295.87
+     - 565.28
+     - 565.00
+     - +0.28
+     - 304.82
+     - 304.79
      - +0.03
    * - ``det_out_*``
      - clock to output, earliest
-     - 378.07
-     - 378.18
+     - 377.91
+     - 378.02
      - -0.11
-     - 224.14
-     - 224.19
+     - 224.03
+     - 224.08
      - -0.05
    * - ``fh_out_*``
      - clock to output, latest
-     - 525.77
-     - 525.36
-     - +0.41
-     - 290.91
-     - 290.71
-     - +0.20
+     - 567.89
+     - 567.46
+     - +0.43
+     - 304.16
+     - 303.99
+     - +0.17
    * - ``fh_out_*``
      - clock to output, earliest
-     - 371.17
-     - 371.15
+     - 393.65
+     - 393.63
      - +0.02
-     - 213.88
-     - 213.93
+     - 221.32
+     - 221.37
      - -0.05
    * - ``loc_in_ready``
      - clock to output, latest
-     - 516.29
-     - 516.05
+     - 516.02
+     - 515.78
      - +0.24
-     - 296.58
      - 296.37
-     - +0.21
+     - 296.17
+     - +0.20
    * - ``loc_in_ready``
      - clock to output, earliest
-     - 434.04
-     - 434.21
+     - 433.73
+     - 433.90
      - -0.17
-     - 257.11
-     - 257.21
+     - 256.89
+     - 256.99
      - -0.10
    * - ``apb_*``
      - clock to output, latest
-     - 250.88
-     - 250.64
-     - +0.24
-     - 128.67
-     - 128.59
+     - 283.97
+     - 283.56
+     - +0.41
+     - 139.08
+     - 139.00
      - +0.08
    * - ``apb_*``
      - clock to output, earliest
-     - 186.73
-     - 186.73
-     - +0.00
-     - 100.16
-     - 100.19
-     - -0.03
+     - 208.80
+     - 208.81
+     - -0.01
+     - 107.37
+     - 107.39
+     - -0.02
    * - ``scan_out[0:15]``
      - clock to output, latest
-     - 544.92
-     - 544.76
+     - 581.07
+     - 580.91
      - +0.16
-     - 323.33
-     - 323.37
-     - -0.04
+     - 341.64
+     - 341.72
+     - -0.08
    * - ``scan_out[0:15]``
      - clock to output, earliest
-     - 382.51
-     - 382.55
+     - 406.67
+     - 406.71
      - -0.04
-     - 228.54
-     - 228.57
-     - -0.03
+     - 236.64
+     - 236.79
+     - -0.15
    * - ``scan_out[16]``
      - clock to output, latest
-     - 210.05
-     - 209.88
-     - +0.17
-     - 115.04
-     - 114.96
-     - +0.08
+     - 262.68
+     - 262.32
+     - +0.36
+     - 131.99
+     - 131.94
+     - +0.05
    * - ``scan_out[16]``
      - clock to output, earliest
-     - 184.03
-     - 184.02
-     - +0.01
-     - 101.17
-     - 101.22
+     - 229.29
+     - 229.25
+     - +0.04
+     - 115.74
+     - 115.79
      - -0.05
    * - ``par_dn_*``
      - setup to clk
-     - -27.27
-     - -27.32
+     - -15.69
+     - -15.74
      - +0.05
      - -44.71
      - -44.73
      - +0.02
    * - ``par_dn_*``
      - hold to clk
-     - 242.70
-     - 242.72
+     - 240.20
+     - 240.22
      - -0.02
-     - 151.59
-     - 151.63
+     - 149.65
+     - 149.69
      - -0.04
    * - ``par_up_*``
      - setup to clk
-     - -30.01
-     - -30.10
+     - -29.90
+     - -29.99
      - +0.09
-     - -57.81
-     - -57.86
-     - +0.05
+     - -57.72
+     - -57.76
+     - +0.04
    * - ``par_up_*``
      - hold to clk
-     - 172.67
-     - 172.67
+     - 173.29
+     - 173.29
      - +0.00
-     - 136.04
-     - 136.07
+     - 135.17
+     - 135.20
      - -0.03
    * - ``cha_up_*``
      - setup to clk
-     - 14.36
-     - 14.20
+     - 14.68
+     - 14.52
      - +0.16
-     - -46.83
-     - -46.87
+     - -46.55
+     - -46.59
      - +0.04
    * - ``cha_up_*``
      - hold to clk
-     - 201.38
-     - 201.38
+     - 199.20
+     - 199.19
+     - +0.01
+     - 144.47
+     - 144.47
      - +0.00
-     - 148.62
-     - 148.63
-     - -0.01
    * - ``chb_up_*``
      - setup to clk
-     - -1.18
-     - -1.27
-     - +0.09
-     - -51.43
-     - -51.45
+     - 7.79
+     - 7.71
+     - +0.08
+     - -48.64
+     - -48.66
      - +0.02
    * - ``chb_up_*``
      - hold to clk
-     - 215.82
-     - 215.81
+     - 216.45
+     - 216.44
      - +0.01
-     - 146.77
-     - 146.77
-     - +0.00
+     - 143.65
+     - 143.64
+     - +0.01
    * - ``cha_dn_*``, ``chb_dn_*``, ``det_out_*``
      - setup to clk
-     - 76.90
-     - 76.87
-     - +0.03
-     - 14.93
-     - 14.94
-     - -0.01
+     - 122.21
+     - 122.27
+     - -0.06
+     - 34.75
+     - 34.78
+     - -0.03
    * - ``cha_dn_*``, ``chb_dn_*``, ``det_out_*``
      - hold to clk
-     - 193.05
-     - 193.08
-     - -0.03
-     - 138.87
-     - 138.89
+     - 193.88
+     - 193.90
+     - -0.02
+     - 137.35
+     - 137.37
      - -0.02
    * - ``loc_in_*``
      - setup to clk
-     - 142.33
-     - 143.66
-     - -1.33
-     - 42.88
-     - 42.81
-     - +0.07
+     - 142.83
+     - 144.06
+     - -1.23
+     - 47.07
+     - 47.01
+     - +0.06
    * - ``loc_in_*``
      - hold to clk
-     - 200.07
-     - 200.12
+     - 199.75
+     - 199.80
      - -0.05
-     - 137.15
-     - 137.15
-     - +0.00
+     - 135.67
+     - 135.66
+     - +0.01
    * - ``fh_in_*``
      - setup to clk
      - 48.70
@@ -1049,68 +1055,68 @@ on the safe side, and the target fails where one is optimistic by more than 2 ps
      - -0.06
    * - ``fh_in_*``
      - hold to clk
-     - 244.98
-     - 244.95
+     - 245.65
+     - 245.62
      - +0.03
-     - 152.58
-     - 152.63
-     - -0.05
+     - 151.48
+     - 151.55
+     - -0.07
    * - ``apb_*``
      - setup to apb_pclk
-     - 488.55
-     - 488.56
-     - -0.01
-     - 231.83
-     - 231.85
+     - 533.60
+     - 533.62
+     - -0.02
+     - 246.71
+     - 246.73
      - -0.02
    * - ``apb_*``
      - hold to apb_pclk
-     - 3.60
-     - 3.56
-     - +0.04
-     - 13.61
-     - 13.62
+     - 4.10
+     - 4.07
+     - +0.03
+     - 10.59
+     - 10.60
      - -0.01
    * - ``scan_in[0:15]``
      - setup to clk
-     - 11.79
-     - 11.77
+     - 57.49
+     - 57.47
      - +0.02
-     - -36.67
-     - -36.63
-     - -0.04
+     - -22.43
+     - -22.48
+     - +0.05
    * - ``scan_in[0:15]``
      - hold to clk
-     - 238.37
-     - 238.38
+     - 238.32
+     - 238.33
      - -0.01
-     - 150.66
-     - 150.69
-     - -0.03
+     - 149.77
+     - 149.78
+     - -0.01
    * - ``scan_in[16]``
      - setup to apb_pclk
-     - 38.67
-     - 38.69
+     - 43.60
+     - 43.62
      - -0.02
-     - 11.27
-     - 11.26
-     - +0.01
+     - 11.61
+     - 11.61
+     - +0.00
    * - ``scan_in[16]``
      - hold to apb_pclk
-     - 6.99
-     - 6.97
-     - +0.02
-     - 14.91
-     - 14.91
-     - +0.00
+     - 3.08
+     - 3.04
+     - +0.04
+     - 15.90
+     - 15.91
+     - -0.01
    * - ``rst_n``
      - setup to clk
-     - -235.56
-     - -235.59
+     - -235.31
+     - -235.34
      - +0.03
-     - -152.24
-     - -152.25
-     - +0.01
+     - -152.05
+     - -152.07
+     - +0.02
    * - ``rst_n``
      - hold to clk
      - none
@@ -1121,11 +1127,11 @@ on the safe side, and the target fails where one is optimistic by more than 2 ps
      - -
    * - ``apb_presetn``
      - setup to apb_pclk
-     - -31.65
-     - -31.63
+     - -31.31
+     - -31.29
      - -0.02
-     - -23.36
-     - -23.35
+     - -23.13
+     - -23.12
      - -0.01
    * - ``apb_presetn``
      - hold to apb_pclk
@@ -1137,9 +1143,9 @@ on the safe side, and the target fails where one is optimistic by more than 2 ps
      - -
 
 All values are in ps, and every row agrees within 0.5 ps but one: the model of ``loc_in_*``
-asks 142.33 ps of setup at SS, against 143.66 ps in flat timing, 1.33 ps less, within the 2 ps
+asks 142.83 ps of setup at SS, against 144.06 ps in flat timing, 1.23 ps less, within the 2 ps
 that the target allows. The model of the downstream readies (``cha_dn_ready``, ``chb_dn_ready``,
-``det_out_ready``) asks 76.90 ps of setup at SS, against 76.87 ps in flat timing. Release 1.0's
+``det_out_ready``) asks 122.21 ps of setup at SS, against 122.27 ps in flat timing. Release 1.0's
 model asked 7 ps more there than flat timing did. The layout tool's timer adds
 a delay where two inputs of one gate on one net switch together, as the select of a skid buffer's
 output multiplexer does, and sign-off and OpenSTA add none. ``tools/views.tcl`` turns that delay
@@ -1191,10 +1197,10 @@ Limits of the views
 * The SRAM has a typical timing view only, and an abstract without layout. Paths into and out of
   it, the SRAM's power, and DRC and LVS over it are estimates. Sign-off derates it by 10%, and DRC
   and LVS take it as its LEF pins.
-* The DRC deck of sign-off covered 89 of the die's 442 windows in ``signoff_07``, as in
+* The DRC deck of sign-off covered 89 of the die's 442 windows in ``signoff_08``, as in
   ``signoff_05``, where they held 27% of the metal-only patch's wire and none of its spares
-  (``runs/release_1_2.rst``). In ``signoff_07`` 20 of the 46 M7 straps over the banks lie in part
-  in those windows (``runs/signoff_07.rst``). The kit has no
+  (``runs/release_1_2.rst``). In ``signoff_07`` and ``signoff_08`` 20 of the 46 M7 straps over
+  the banks lie in part in those windows (``runs/signoff_07.rst``). The kit has no
   antenna rules, so antennas are unchecked, and no LVS deck, so sign-off traced the metal to the
   cells' pins without extracting devices.
 * The timing models are written in ``func`` only. The ``shift`` mode is timed on the netlist, the

@@ -22,13 +22,14 @@ which does the same on release 1.3's layout (``route_07``) and sets what each ca
 beside hold_01's estimate. Nor does `shift_01 <shift_01.rst>`_, which
 times the ``shift`` mode of release 1.2's layout with ``scan_en`` free and the kit's Liberty as
 shipped. `ir_01 <ir_01.rst>`_ traces the static drop beside child B's banks and tries supply
-straps over the banks on ``route_07``'s routed layout before ``route_08`` takes them. The ``route`` runs of release 1.1 give the area of the floorplan check
+straps over the banks on ``route_07``'s routed layout before ``route_08`` takes them, and
+`power_01 <power_01.rst>`_ gives the threshold voltage recovery that ``route_09`` adds. The ``route`` runs of release 1.1 give the area of the floorplan check
 (cells, taps and spares), and their WNS is sign-off's where its timing checks ran and the flow's
 own estimate otherwise. ``signoff.csv`` was renewed once for release 1.1, by ``signoff_04``, and
 once for release 1.2, by ``signoff_05``, which judged the metal-only patch on release 1.1's
 layout. That patch changes no cell, so its area is release 1.1's. For release 1.3 it was renewed
-by ``signoff_06`` on ``route_07`` and by ``signoff_07`` on ``route_08``, which adds the bank
-straps.
+by ``signoff_06`` on ``route_07``, by ``signoff_07`` on ``route_08``, which adds the bank
+straps, and by ``signoff_08`` on ``route_09``, release 1.3's layout.
 
 .. list-table::
    :header-rows: 1
@@ -221,6 +222,23 @@ straps.
      - +46.9
      - 0
      - +7.3 (FF)
+     - 19 edges, free tracks
+     - 0
+     - 11,799
+   * - `route_09 <power_01.rst>`_
+     - routed, ``route_08`` with RVT cells where setup allows, partial sign-off run ``so_vt``
+       (power, slack, electrical), PASS
+     - +46.8
+     - 0
+     - +9.6 (FF)
+     - 19 edges, free tracks
+     - 0
+     - 11,906
+   * - `signoff_08 <signoff_08.rst>`_
+     - routed (``route_09``), whole sign-off run with ``--record``, SIGNOFF PASS
+     - +46.8
+     - 0
+     - +9.6 (FF)
      - 19 edges, free tracks
      - 0
      - 11,799
