@@ -242,3 +242,12 @@ straps, and by ``signoff_08`` on ``route_09``, release 1.3's layout.
      - 19 edges, free tracks
      - 0
      - 11,799
+   * - `release_1_3 <release_1_3.rst>`_
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of ``b115fce``, the commit
+       of release 1.3, SIGNOFF PASS with the release bars
+     - +46.8
+     - 0
+     - +9.6 (FF)
+     - 19 edges, free tracks
+     - 0
+     - 11,799
