@@ -207,9 +207,11 @@ release 1.3's plan, a new full layout of release 1.2's RTL for the same footprin
      - If adopted, the change goes into sign-off's own ``shift`` SDC. With ``scan_en`` free every
        register is timed with the kit's Liberty and the slacks close, but its crossings between
        the two clocks need a bound of one shift period, 10 ns, and the specification bounds every
-       ``set_max_delay`` at 0.889 ns. ``scan_en`` therefore stays at 1, and the gate arcs stay
-       unconditional in the read-back.
-     - ``runs/shift_01.rst``, the early sign-off run of CI on the trial (``sdc`` failed)
+       ``set_max_delay`` at 0.889 ns. With a false path in place of that bound, sign-off's
+       ``constrained`` check finds the crossings unbounded. ``scan_en`` therefore stays at 1,
+       and the gate arcs stay unconditional in the read-back.
+     - ``runs/shift_01.rst``: the early sign-off run of CI on the trial (``sdc`` failed) and run
+       ``so_shift2`` (``constrained`` and ``exceptions`` failed)
    * - F6
      - The plan offered a bench case for the two surviving hand-made mutants of the
        ``config_refused`` set term, but the bench is locked and no legal transfer tells them

@@ -21,7 +21,8 @@ release_1_0 by module. Nor does `hold_01 <hold_01.rst>`_, which counts the hold 
 which does the same on release 1.3's layout (``route_07``) and sets what each cause returned
 beside hold_01's estimate. Nor does `shift_01 <shift_01.rst>`_, which
 times the ``shift`` mode of release 1.2's layout with ``scan_en`` free and the kit's Liberty as
-shipped. `ir_01 <ir_01.rst>`_ traces the static drop beside child B's banks and tries supply
+shipped, and gives sign-off's partial runs of such a mode on release 1.3's layout (``so_shift``,
+``so_shift2``). `ir_01 <ir_01.rst>`_ traces the static drop beside child B's banks and tries supply
 straps over the banks on ``route_07``'s routed layout before ``route_08`` takes them, and
 `power_01 <power_01.rst>`_ gives the threshold voltage recovery that ``route_09`` adds. The ``route`` runs of release 1.1 give the area of the floorplan check
 (cells, taps and spares), and their WNS is sign-off's where its timing checks ran and the flow's

@@ -178,10 +178,60 @@ would leave them with no bound, which sign-off's ``constrained`` check refuses. 
 therefore reverted, ``scan_en`` stays at 1 in ``shift``, and the hand-off keeps the read-back with
 the clock gates' arcs made unconditional (``doc/integration.rst``, Read-back of the views).
 
+A false path in place of the long bound
+---------------------------------------
+
+A third copy (run ``so_shift2``) kept every bound at 889 ps and cut only the launch that has no
+meaning. Against the committed ``constraints/scrubbird_shift.sdc`` it:
+
+- drops the case analysis on ``scan_en``;
+- gives ``scan_en`` its 4,000 ps budget against the APB reference too (``-add_delay``, ``-max``
+  and ``-min``);
+- adds ``set_false_path -setup -from [get_clocks clk] -through [get_ports scan_en] -to
+  [get_clocks apb_pclk]`` and the same from ``apb_pclk`` to ``clk``, so that each SE pin is timed
+  only against its own chain's clock.
+
+It judged ``route_09`` (release 1.3, commit ``b115fce``) with the parasitics that sign-off
+extracts::
+
+    signoff run signoff/scrubbird.toml --only timing,crossings --out build/so_shift2
+
+The run took 48 minutes (2,865 s), since the constraint audit of ``shift`` at SS now follows
+120,951 endpoints against 97,741. Slack, clocks, sdc, electrical, corners, parasitics and
+crossings passed. The ``shift`` slacks equal ``signoff_08``'s to the femtosecond: setup +66.1 ps
+at SS and +436.0 ps at FF, hold +26.3 ps at SS and +9.6 ps at FF. Two checks failed::
+
+    FAIL  exceptions   2 of 3 items passed, 2860 s
+            fail paths: 2 of 18 exceptions match no path in any mode: set_false_path at
+            constraints/scrubbird_shift.sdc:93, set_false_path at constraints/scrubbird_shift.sdc:94
+    FAIL  constrained  18 of 19 items passed, 2860 s
+            fail crossings/shift: clk to apb_pclk: no bound on the paths to
+            u_apb.batch_size[0]$_DFFE_PP_/SE, u_apb.batch_size[1]$_DFFE_PP_/SE and 137 more;
+            apb_pclk to clk: no bound on the paths to u_broadcast.centre_flit[0]$_DFF_P_/SE,
+            u_broadcast.centre_flit[100]$_DFF_P_/SE and 23069 more
+            note: bound a crossing with set_max_delay -ignore_clock_latency; false paths and clock
+            groups without -allow_paths override it
+
+Sign-off counts a change of ``scan_en``, launched against one clock and caught by the other,
+as a crossing. Each such crossing needs a ``set_max_delay -ignore_clock_latency`` of at most
+889 ps. The bound counts from the port's input delay, and the specification gives every port a
+4,000 ps budget in ``shift``. A port that feeds registers of both clocks therefore cannot meet
+both rules while its two launches are timed as one path. Three forms were open:
+
+- giving ``scan_en`` no clock at all, as ``test_mode`` has, would drop its hold check;
+- giving it less than 4,000 ps would make its budget easier than the specification's;
+- declaring the two shift clocks synchronous would claim a tester clocking that the
+  specification does not state.
+
+None of the three was taken. ``scan_en`` stays at 1 in ``shift``, and the findings of the second
+copy stand. The change was not committed. Its difference from the committed file is the list
+above.
+
 Not run
 -------
 
-The TT corner was not timed. Sign-off's own run (``signoff run --only`` with its constraint audit)
-was not run on the second copy, nor were the hand-off constraints, the timing models and the
-read-back of the views. Slew, capacitance, pulse width and clock checks were not looked at, since
-the copy changes no clock and no load. The committed constraints are unchanged.
+The timer sessions on release 1.2's layout did not time the TT corner, and looked at no slew,
+capacitance, pulse width or clock check, since the copies change no clock and no load. Sign-off's
+constraint audit judged the second copy only in the partial run ``so_shift`` on ``route_07``, and
+the third in ``so_shift2``. The hand-off constraints, the timing models and the read-back of the
+views were built from neither copy. The committed constraints are unchanged.
