@@ -334,3 +334,26 @@ hold-classes-bad:
 	! $(PYTHON) scripts/hold_classes.py --limit 1000 $(HOLD_NETLIST) > build/checks/hold_classes_bad.txt
 	grep -q "against at most 1000: FAIL" build/checks/hold_classes_bad.txt
 	echo "hold-classes-bad: a limit of 1,000 refused: PASS"
+
+# windows of the die that sign-off's DRC ran on, in one or more sign-off runs (their output folders
+# in DRC_RUNS, as drawn by --seed), and the union of them all
+# drc-windows-bad gives the script a copy of the first run whose first window file also holds the
+# shapes of its second, which holds no one clear window and must be refused.
+DRC_RUNS ?= $(BUILD)/signoff/scrubbird
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+DRC_BAD := build/checks/drc_windows_bad
+.PHONY: drc-windows drc-windows-bad
+drc-windows:
+	mkdir -p build/checks
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py $(DRC_RUNS) | tee build/checks/drc_windows.txt; exit $${PIPESTATUS[0]}
+drc-windows-bad:
+	run=$(firstword $(DRC_RUNS)); \
+	test -s $$run/drc/window0.gds -a -s $$run/drc/window1.gds || { echo "drc-windows-bad: $$run has no window files"; exit 1; }; \
+	rm -rf $(DRC_BAD) && mkdir -p $(DRC_BAD)/drc && cp $$run/report.json $(DRC_BAD)/ && \
+	for file in $$run/drc/window*.gds; do ln -s $$(realpath $$file) $(DRC_BAD)/drc/; done && \
+	rm $(DRC_BAD)/drc/window0.gds && \
+	$(KLAYOUT_PYTHON) -c "import sys, klayout.db as db; layout = db.Layout(); [layout.read(f) for f in sys.argv[1:3]]; layout.write(sys.argv[3])" \
+	  $$run/drc/window0.gds $$run/drc/window1.gds $(DRC_BAD)/drc/window0.gds
+	! $(KLAYOUT_PYTHON) scripts/drc_windows.py $(DRC_BAD) > $(DRC_BAD).txt
+	grep -q "window0.gds: no clear window" $(DRC_BAD).txt
+	echo "drc-windows-bad: a window file with the shapes of two windows refused: PASS"
