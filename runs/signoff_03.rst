@@ -21,7 +21,7 @@ Report excerpt
 
 ::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no locked copy beside the clone, so nothing was compared)
     PASS  bench        13 of 13 items passed, 113 s
     PASS  mutants      2 of 2 items passed, 254 s
     PASS  gatesim      18 of 18 items passed, 1070 s
