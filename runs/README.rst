@@ -24,7 +24,8 @@ times the ``shift`` mode of release 1.2's layout with ``scan_en`` free and the k
 shipped, and gives sign-off's partial runs of such a mode on release 1.3's layout (``so_shift``,
 ``so_shift2``). `ir_01 <ir_01.rst>`_ traces the static drop beside child B's banks and tries supply
 straps over the banks on ``route_07``'s routed layout before ``route_08`` takes them, and
-`power_01 <power_01.rst>`_ gives the threshold voltage recovery that ``route_09`` adds. The ``route`` runs of release 1.1 give the area of the floorplan check
+`power_01 <power_01.rst>`_ gives the threshold voltage recovery that ``route_09`` adds. `drc_01 <drc_01.rst>`_
+gives sign-off's DRC on 40 further draws of windows of ``route_09``. The ``route`` runs of release 1.1 give the area of the floorplan check
 (cells, taps and spares), and their WNS is sign-off's where its timing checks ran and the flow's
 own estimate otherwise. ``signoff.csv`` was renewed once for release 1.1, by ``signoff_04``, and
 once for release 1.2, by ``signoff_05``, which judged the metal-only patch on release 1.1's
