@@ -21,6 +21,10 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# Sign-off level of the grade that main builds; signoff/scrubbird.toml holds the same layout to
+# the 1.125 GHz grade's limits.
+LEVEL ?= scrubbird_1g25
+
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
@@ -30,7 +34,7 @@ include eco/eco.mk
 include scripts/docs.mk
 
 bench:
-	signoff run signoff/scrubbird.toml --only design,bench --out build/signoff_bench
+	signoff run signoff/$(LEVEL).toml --only design,bench --out build/signoff_bench
 
 # continuous integration
 # The function group needs only the sources. The layout steps then take the flow through
@@ -45,7 +49,7 @@ ci:
 VIEWS := $(BUILD)/views
 SIGNOFF_FINAL = $(FLOW_FINAL)
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
-SIGNOFF_OUT := $(BUILD)/signoff/scrubbird
+SIGNOFF_OUT := $(BUILD)/signoff/$(LEVEL)
 SIGNOFF_SPEF_ss := $(SIGNOFF_OUT)/parasitics/SS.spef
 SIGNOFF_SPEF_ff := $(SIGNOFF_OUT)/parasitics/FF.spef
 VIEW_SDC_FILES := constraints/scrubbird_func.sdc constraints/scrubbird_shift.sdc
@@ -100,7 +104,7 @@ signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory eco-base
 	$(MAKE) --no-print-directory flow-final
-	signoff run signoff/scrubbird.toml --out build/signoff/scrubbird $(SIGNOFF_FLAGS)
+	signoff run signoff/$(LEVEL).toml --out build/signoff/$(LEVEL) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory lef-check
 	$(MAKE) --no-print-directory clock-mean

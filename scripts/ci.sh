@@ -20,7 +20,7 @@ step() {
   return 1
 }
 
-step function signoff run signoff/scrubbird.toml --only lock,design,bench,coverage,mutants --out build/ci_function
+step function signoff run signoff/scrubbird_1g25.toml --only lock,design,bench,coverage,mutants --out build/ci_function
 step bench-premises make --no-print-directory check-skid check-skid-bad check-levels-bad check-queue-depth check-queue-depth-bad \
   check-sequencer check-sequencer-bad check-queue check-queue-bad check-status-refused check-status-refused-bad bench-cases-bad
 step documents make --no-print-directory check-docs check-docs-bad
