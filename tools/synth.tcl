@@ -25,6 +25,8 @@ if {[dict get $options -modules]} {
 # Registers store their RTL value, never its complement. Those equal from reset on may be
 # joined, because the equivalence and RTL checks of sign-off pair them by proof.
 set_design_rules -same_polarity
+# The constraints may not open files outside their folder, so the grade's period is read here.
+source constraints/core_period.tcl
 read_sdc -read_dir /opt/signoff [dict get $options -sdc]
 
 # Port budgets count from the registers' mean clock arrival, which the synthesis estimate

@@ -19,7 +19,7 @@ SYNTH_EFFORT ?= high
 SYNTH_MARGIN ?= 0.15
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
-$(eval $(call content_digest,synth,tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC),$(SYNTH_EFFORT) $(SYNTH_MARGIN) $(SYNTH_LIBS)))
+$(eval $(call content_digest,synth,tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC) design.json constraints/core_period.tcl,$(SYNTH_EFFORT) $(SYNTH_MARGIN) $(SYNTH_LIBS)))
 $(SYNTH_NETLIST): $(DIGESTS)/synth.sha
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
