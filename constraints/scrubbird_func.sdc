@@ -1,7 +1,13 @@
 # Scrubbird functional mode, in ps and fF
 
 # clocks
-create_clock -name clk -period 889 [get_ports clk]
+# The flow reads a copy of this file elsewhere, from the project's root.
+set period_script [file join [file dirname [file normalize [info script]]] core_period.tcl]
+if {![file exists $period_script]} {
+  set period_script constraints/core_period.tcl
+}
+source $period_script
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
 set_clock_uncertainty -setup 27 [get_clocks {clk apb_pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk apb_pclk}]
@@ -69,7 +75,7 @@ set core_scan {scan_en}
 for {set chain 0} {$chain < 16} {incr chain} {
   lappend core_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-set_port_budget $core_reference $core_scan [expr {0.4 * 889}]
+set_port_budget $core_reference $core_scan [expr {0.4 * $core_period}]
 set_port_budget $apb_reference {scan_in[16] scan_out[16]} [expr {0.4 * 10000}]
 
 # asynchronous inputs
@@ -77,7 +83,7 @@ set_port_budget $apb_reference {scan_in[16] scan_out[16]} [expr {0.4 * 10000}]
 set_input_delay 0 {*}$core_reference [get_ports {rst_n test_mode}]
 set_input_delay 0 {*}$apb_reference [get_ports apb_presetn]
 # The reset pins reach only the reset synchronizers, which retime their release.
-set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
 # The reset pins have no phase relation to either clock.
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]
 if {[info exists ::env(SDC_TEST_PINS_FREE)]} {
@@ -86,7 +92,7 @@ if {[info exists ::env(SDC_TEST_PINS_FREE)]} {
   # missed by 170 ps on paths that neither sign-off mode has, and repair would chase them.
   set_max_delay 10000 -from [get_ports scan_en]
   # test_mode is static in every test and only steers the reset bypass.
-  set_max_delay 889 -ignore_clock_latency -from [get_ports test_mode]
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports test_mode]
   # test_mode is set before the clocks start.
   set_false_path -hold -from [get_ports test_mode]
 }
@@ -94,11 +100,11 @@ if {[info exists ::env(SDC_TEST_PINS_FREE)]} {
 # clock domain crossings
 # Every core-to-APB path ends in a synchronizer or in a register that a synchronized
 # handshake enables, so one core period bounds its skew between the bits.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
 # The two clocks are asynchronous, so hold between them has no meaning.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
 # Every APB-to-core path ends in a synchronizer or in a register that a synchronized
 # handshake enables, as the configuration offer does.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
 # The two clocks are asynchronous, so hold between them has no meaning.
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]

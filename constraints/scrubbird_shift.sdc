@@ -1,7 +1,13 @@
 # Scrubbird scan shift mode, in ps and fF
 
 # clocks
-# Both clocks shift at 100 MHz.
+# Both clocks shift at 100 MHz. The core period still bounds the crossings and the static pins.
+# The flow reads a copy of this file elsewhere, from the project's root.
+set period_script [file join [file dirname [file normalize [info script]]] core_period.tcl]
+if {![file exists $period_script]} {
+  set period_script constraints/core_period.tcl
+}
+source $period_script
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
 set_clock_uncertainty -setup 27 [get_clocks {clk apb_pclk}]
@@ -62,22 +68,22 @@ set_input_delay 0 {*}$core_reference [get_ports {rst_n test_mode}]
 set_input_delay 0 {*}$apb_reference [get_ports apb_presetn]
 # The reset pins reach the reset synchronizers and, through the test bypass, every
 # synchronous reset; they change only while the clocks are stopped.
-set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
 # The reset pins have no phase relation to either clock.
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]
 # test_mode is static in every test and only steers the reset bypass.
-set_max_delay 889 -ignore_clock_latency -from [get_ports test_mode]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports test_mode]
 # test_mode is set before the clocks start.
 set_false_path -hold -from [get_ports test_mode]
 
 # clock domain crossings
 # Every core-to-APB path ends in a synchronizer or in a register that a synchronized
 # handshake enables, so one core period bounds its skew between the bits.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
 # The two clocks are asynchronous, so hold between them has no meaning.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
 # Every APB-to-core path ends in a synchronizer or in a register that a synchronized
 # handshake enables, as the configuration offer does.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
 # The two clocks are asynchronous, so hold between them has no meaning.
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]

@@ -54,7 +54,7 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 # files that it reads (the first also of the flow's command line), and a new digest removes the
 # stage's results and all later ones.
 FLOW_HOOK_FILES = $(addprefix $(ROOT)/flow/hooks/,$(1))
-FLOW_STAGE_FILES_2 = $(FLOW_CONFIG) $(call FLOW_HOOK_FILES,macros.tcl pins.tcl pdn.tcl scan_swap.tcl)
+FLOW_STAGE_FILES_2 = $(FLOW_CONFIG) $(ROOT)/design.json $(ROOT)/constraints/core_period.tcl $(call FLOW_HOOK_FILES,macros.tcl pins.tcl pdn.tcl scan_swap.tcl)
 FLOW_STAGE_FILES_3 = $(call FLOW_HOOK_FILES,place_post.tcl scan_stitch.tcl spares.tcl)
 FLOW_STAGE_FILES_4 = $(call FLOW_HOOK_FILES,cts_pre.tcl cts_post.tcl scan_reorder.tcl hold_margins.tcl)
 FLOW_STAGE_FILES_5 = $(call FLOW_HOOK_FILES,grt_pre.tcl grt_post.tcl port_buffers.tcl hold_margins.tcl)
@@ -145,7 +145,7 @@ flow-skew:
 # clock-mean-bad asks the same layout for means 10 ps later, which the check must refuse.
 CLOCK_MEANS ?= clk 293.873 177.637 apb_pclk 90.773 51.441
 CLOCK_MEAN_WINDOW ?= 5
-CLOCK_MEAN_SPEF_DIR ?= $(BUILD)/signoff/scrubbird/parasitics
+CLOCK_MEAN_SPEF_DIR ?= $(BUILD)/signoff/$(LEVEL)/parasitics
 .PHONY: clock-mean clock-mean-bad
 clock-mean:
 	for corner in SS FF; do test -s $(CLOCK_MEAN_SPEF_DIR)/$$corner.spef || { echo "clock-mean: missing $(CLOCK_MEAN_SPEF_DIR)/$$corner.spef"; exit 1; }; done
@@ -218,4 +218,4 @@ flow-check-bad: $(FLOW_PLACED)
 	done
 
 flow-early: $(FLOW_PLACED)
-	signoff run signoff/scrubbird.toml --early $(FLOW_PLACED) --out $(BUILD)/signoff_early
+	signoff run signoff/$(LEVEL).toml --early $(FLOW_PLACED) --out $(BUILD)/signoff_early

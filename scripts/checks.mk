@@ -3,6 +3,8 @@
 
 CHECKS_DIR := $(BUILD)/checks
 PYTHON ?= python3
+# core clock period of the grade, in ns, from design.json
+CORE_PERIOD_NS := $(shell python3 -c "import json; print(next(c['period_ns'] for c in json.load(open('design.json'))['clocks'] if c['port'] == 'clk'))")
 
 .PHONY: checks checks-bad check-scan check-scan-bad check-x check-x-netlist check-x-bad \
   check-targets check-targets-bad check-skid check-skid-bad check-levels-bad check-queue-depth check-queue-depth-bad \
@@ -144,7 +146,7 @@ BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open(
 
 # $(call bench_run,TOP,EXTRA FILES,PLUSARGS,LOG)
 bench_run = $(call sim_run,$(1),$(SRAM_MODEL) $(RTL_FILES) $(BENCH_FILES) $(2),,$(X_RTL_LIBRARY),) \
-  +period_ns=0.889 $(3) > $(4) 2>&1
+  +period_ns=$(CORE_PERIOD_NS) $(3) > $(4) 2>&1
 
 # $(call skid_result,DEPTH,BOUND,LOG): the peaks, and PASS only for a passing run with all three
 skid_result = status=$$?; peaks=$$(grep "^FIGURE skid_peak_" $(3) | awk '{printf " %s %s,", substr($$2, 11), $$3}'); \
@@ -318,7 +320,7 @@ check-status-refused-bad:
 # worst paths of the last whole sign-off run: hold at FF and setup at SS, both modes
 .PHONY: worst-paths
 worst-paths:
-	@$(PYTHON) scripts/worst_paths.py $(BUILD)/signoff/scrubbird
+	@$(PYTHON) scripts/worst_paths.py $(BUILD)/signoff/$(LEVEL)
 
 # hold buffers of the final layout by class, against the most that release 1.3 may keep
 # hold-classes-bad asks the same netlist for at most 1,000, which the count must refuse.
@@ -339,7 +341,7 @@ hold-classes-bad:
 # in DRC_RUNS, as drawn by --seed), and the union of them all
 # drc-windows-bad gives the script a copy of the first run whose first window file also holds the
 # shapes of its second, which holds no one clear window and must be refused.
-DRC_RUNS ?= $(BUILD)/signoff/scrubbird
+DRC_RUNS ?= $(BUILD)/signoff/$(LEVEL)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 DRC_BAD := build/checks/drc_windows_bad
 .PHONY: drc-windows drc-windows-bad

@@ -10,7 +10,8 @@ link_design $::env(TOP)
 # Both sides get the same plain constraints: the clocks at their ports, the functional mode's case
 # analysis, load and derates, and every budget at zero against the clock edge at its port. Slack
 # then reads directly as the port's own setup, hold or clock-to-output time.
-create_clock -name clk -period 889 [get_ports clk]
+source constraints/core_period.tcl
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports {scan_en test_mode}]

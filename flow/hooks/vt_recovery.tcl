@@ -8,9 +8,11 @@
 # can only gain. Cells are taken in falling order of slack, in steps, and after
 # each step the cells on any path left under the setup floor go back to LVT.
 
-# The flow's extraction reads setup about 6 ps worse than sign-off's (41.2 against 46.9 ps on
-# route_08), so a floor of 35 ps here keeps about 40 ps at sign-off.
-set floor 35
+# The floor follows the grade's period: 4% of it, 32 ps at 800 ps. The flow's extraction reads
+# setup about 6 ps worse than sign-off's (41.2 against 46.9 ps on route_08), so sign-off keeps a
+# few ps more than the floor.
+set period [get_property [get_clocks clk] period]
+set floor [expr {round(0.04 * $period)}]
 set db [ord::get_db]
 
 proc vt_twin {master_name} {
@@ -35,6 +37,20 @@ proc instance_setup_slack {inst_name} {
 proc electrical_violations {} {
   with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
   return [regexp -all {VIOLATED} $text]
+}
+
+# Paths under the floor that were not there before the swaps, or that lost slack since; half a
+# ps covers the timer's rounding
+proc own_paths_under_floor {floor under_before} {
+  set own {}
+  foreach path [find_timing_paths -path_delay max -slack_max $floor -group_path_count 2000 -endpoint_path_count 1] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if {![dict exists $under_before $endpoint] || $slack < [dict get $under_before $endpoint] - 0.5} {
+      lappend own $path
+    }
+  }
+  return $own
 }
 
 # Candidates
@@ -62,6 +78,19 @@ foreach inst [$block getInsts] {
   lappend candidates [list [$inst getName] $inst [$master getName] $twin]
 }
 set violations_before [electrical_violations]
+
+# Endpoints already under the floor before any swap, with their slack. Recovery leaves them
+# alone and fails only where its own swaps pushed a path under the floor.
+proc endpoints_under_floor {floor} {
+  set slacks [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max $floor -group_path_count 100000 -endpoint_path_count 1] {
+    dict set slacks [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  return $slacks
+}
+set under_before [endpoints_under_floor $floor]
+utl::info FLW 986 "threshold voltage recovery: floor [format %.0f $floor] ps at a period of [format %.0f $period] ps, [dict size $under_before] endpoints under it before any swap"
+
 utl::info FLW 980 "threshold voltage recovery: [llength $candidates] LVT cells may take RVT, $kept_clock clock cells keep LVT, worst setup [format %.2f [expr {1e12 * [sta::worst_slack_cmd max]}]] ps, electrical violations $violations_before"
 
 set swapped {}
@@ -85,7 +114,7 @@ foreach step {200 150 110 80} {
   # cells back to LVT on the paths that fell under the floor
   set restored 0
   for {set pass 1} {$pass <= 20} {incr pass} {
-    set paths [find_timing_paths -path_delay max -slack_max $floor -group_path_count 2000 -endpoint_path_count 1]
+    set paths [own_paths_under_floor $floor $under_before]
     if {![llength $paths]} {
       break
     }
@@ -106,7 +135,7 @@ foreach step {200 150 110 80} {
       utl::error FLW 981 "[llength $paths] paths under the setup floor of $floor ps with no recovered cell on them"
     }
   }
-  if {[llength [find_timing_paths -path_delay max -slack_max $floor -group_path_count 1]]} {
+  if {[llength [own_paths_under_floor $floor $under_before]]} {
     utl::error FLW 982 "paths still under the setup floor of $floor ps after twenty passes"
   }
   utl::info FLW 983 "step $step ps: $count cells to RVT, $restored back to LVT, [dict size $swapped] in all, worst setup [format %.2f [expr {1e12 * [sta::worst_slack_cmd max]}]] ps"
