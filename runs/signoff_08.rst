@@ -64,8 +64,9 @@ The mean arrivals are ``make clock-mean``'s on this run's parasitics, all within
 1.2's (``clk`` -2.5 and +0.2 ps, ``apb_pclk`` -0.8 and -1.4 ps). Cell area and wire length are
 ``signoff_07``'s, since an RVT cell has its LVT twin's footprint and no wire changed. The power
 splits into 6.57 mW in the clock network, 17.09 mW in the sequential cells, 14.55 mW in the
-combinational cells and 25.13 mW in the SRAMs (an estimate from the specification's 3 mW each),
-with 0.54 mW of leakage. The worst VSS drop (5.78 mV) lies just below child B's bank 0
+combinational cells and 25.13 mW in the SRAMs, with 0.54 mW of leakage. The SRAMs' share rests
+on the SRAM's typical-only Liberty and is an estimate. It is not the specification's 3 mW for each
+SRAM (12 mW for the four), which serves only the IR drop analysis. The worst VSS drop (5.78 mV) lies just below child B's bank 0
 (x = 226.5 um, y = 31.9 um), and the worst VDD drop (6.54 mV) at that bank.
 
 Views and own checks
