@@ -81,6 +81,7 @@ export HOLD_SLACK_MARGIN      ?= 9
 export PORT_HOLD_MARGIN       ?= 12
 export HELD_INPUT_HOLD_MARGIN ?= 15
 export HOLD_ECO_MARGIN        ?= 8
+export HOLD_ECO_PORT_MARGIN   ?= 12
 
 
 # Hold repair on the routed layout, ahead of the filler cells

@@ -6,6 +6,10 @@
 # extractions. Only the new cells move, and only their nets are routed again.
 set block [ord::get_db_block]
 set margin $::env(HOLD_ECO_MARGIN)
+# Paths from input ports read about 4 ps worse at sign-off than here (5.4 against 9.6 ps on
+# par_dn_flit[120] in route_10), since sign-off takes its own reference register for the port
+# budgets, so they get a margin of their own.
+set port_margin $::env(HOLD_ECO_PORT_MARGIN)
 
 # Parasitics of the routed wires
 # The platform's via resistances are given to the cut layers, which the extraction otherwise
@@ -37,6 +41,13 @@ proc delay_cell_for {lacking cells} {
   }
 }
 
+proc endpoint_margin {path margin port_margin} {
+  if {[llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]]} {
+    return $port_margin
+  }
+  return $margin
+}
+
 # Threshold voltage recovery first: it only slows paths that keep setup slack, so hold gains
 time_routed_wires $spef_file
 source [file join [file dirname [info script]] vt_recovery.tcl]
@@ -44,8 +55,13 @@ source [file join [file dirname [info script]] vt_recovery.tcl]
 set added 0
 for {set round 1} {$round <= 4} {incr round} {
   time_routed_wires $spef_file
-  set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]
-  utl::info FLW 970 "round $round: [llength $ends] hold endpoints under $margin ps, worst [format %.2f [expr {1e12 * [sta::worst_slack_cmd min]}]] ps"
+  set ends {}
+  foreach end [find_timing_paths -path_delay min -slack_max [expr {max($margin, $port_margin)}] -group_path_count 100000 -endpoint_path_count 1] {
+    if {[get_property $end slack] < [endpoint_margin $end $margin $port_margin]} {
+      lappend ends $end
+    }
+  }
+  utl::info FLW 970 "round $round: [llength $ends] hold endpoints under $margin ps ($port_margin ps from input ports), worst [format %.2f [expr {1e12 * [sta::worst_slack_cmd min]}]] ps"
   if {[llength $ends] == 0} {
     break
   }
@@ -65,7 +81,7 @@ for {set round 1} {$round <= 4} {incr round} {
     }
     set iterm [$block findITerm [get_full_name $pin]]
     set net [$iterm getNet]
-    set master [[ord::get_db] findMaster [delay_cell_for [expr {$margin - $slack}] $delay_cells]]
+    set master [[ord::get_db] findMaster [delay_cell_for [expr {[endpoint_margin $end $margin $port_margin] - $slack}] $delay_cells]]
     set name "hold_eco_${round}_$added"
     set cell [odb::dbInst_create $block $master $name]
     set output [odb::dbNet_create $block "${name}_net"]
