@@ -5,7 +5,7 @@ module level_glitch;
   initial begin
     #1500;
     bench.child_a_up = 1'b0;
-    #1.778;
+    #(2.0 * bench.period_ns);
     bench.child_a_up = 1'b1;
   end
 endmodule
