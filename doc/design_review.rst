@@ -5,10 +5,13 @@ The plan was reviewed twice against the requirements, before design work and aga
 the plan of release 1.2 once more against the interface document, the spare cell notes, the
 sign-off configuration and the bench. The plan of release 1.3 was reviewed against the hold
 buffer analysis of release 1.1, the locked limits, the integration notes, the sign-off
-configuration and the flow. Each finding below has its failing case, its severity, the
+configuration and the flow. The plan of release 2.0, the 1.25 GHz grade, was reviewed against the
+locked testbench, the RTL of the reduction, skid buffer and broadcast, both SDCs, the flow's
+recovery and hold hooks and the timing of release 1.3's layout at 800 ps. Each finding below has its failing case, its severity, the
 fix or the reason for none, and the test or run that covers it. Findings S1 and S2 come from the
 second review, E1 to E5 from the review of release 1.2's plan, and F1 to F6 from the review of
-release 1.3's plan, a new full layout of release 1.2's RTL for the same footprint.
+release 1.3's plan, a new full layout of release 1.2's RTL for the same footprint, and G1 to G6
+from the review of release 2.0's plan.
 
 .. list-table::
    :header-rows: 1
@@ -219,3 +222,60 @@ release 1.3's plan, a new full layout of release 1.2's RTL for the same footprin
      - low
      - A short property proof under the APB protocol's rules, seen to fail with one rule dropped.
      - ``make check-status-refused`` and ``make check-status-refused-bad``
+   * - G1
+     - The plan allowed the uplink's fifth cycle for the reduction. At the root R3 feeds the skid
+       buffers directly, so a stage between R2 and R3 shows a root flit at the downstream ports in
+       cycle 5. The locked bench's root limit is 4 cycles, P rises from 3 to 4, the ready limit
+       D - P - 2 falls to 0 at D = 6 (0.501 flit per cycle), and full rate would need a skid peak
+       of 7 against the bench's 6.
+     - high
+     - No change of cycle behaviour. The reduction is closed by the clock tree, placement and cell
+       choice within its stage.
+     - The locked bench's root and workload runs (CI's function group), and the grade's setup at
+       SS in the sign-off runs of ``scrubbird_1g25``
+   * - G2
+     - The threshold voltage recovery stage kept a 35 ps floor and stopped the flow on any path
+       under it that held no recovered cell. At 800 ps release 1.3's layout enters the stage near
+       -48 ps, so even a closed layout would stop unless every path kept about +40 ps.
+     - high
+     - The floor is 4% of the grade's period (32 ps at 800 ps). Endpoints under the floor before
+       any swap are left alone, and the stage fails only on a path that its own swaps pushed under
+       the floor or made worse.
+     - The grade's full flow (``route_10``, 178 endpoints under the floor before the swaps, none
+       failed) and the stage's round lines in its record
+   * - G3
+     - The plan gave the downstream readies 328 ps inside the block (418 ps for the detector). The
+       input delay counts from the reference's late arrival and the capture flop sees its early
+       one, so OCV on the insertion delay (46.6 ps at SS) stays. With the driver (21.4 ps) and
+       setup (18.0 ps), 242 ps remain (about 332 ps for the detector), against 284.2 ps on release
+       1.3's layout, which includes a 33.7 ps hold buffer at a D pin with +45.2 ps of hold at FF
+       without it.
+     - high
+     - The budgets are restated in the specification. A layout of the grade repairs setup on these
+       paths against the 800 ps clock, and the hold buffer is not placed where the pin keeps its
+       hold.
+     - The grade's setup at SS on every ``*_dn_ready`` endpoint, and hold at FF
+   * - G4
+     - The plan gave ``test_mode`` and ``rst_n`` buffer trees for their bounded ``shift`` paths.
+       Those pins drive only a few cells, and the paths start at the reference's arrival
+       (315.6 ps) and spend 463 to 483 ps in reset and read-data logic, so 18 endpoints stay about
+       19 to 23 ps short at 0.800 ns.
+     - medium
+     - No buffer tree. The bound is kept at the grade's period, and the layout's repair sees these
+       paths in the flow's SDC, which also bounds ``test_mode`` and the reset pins.
+     - The grade's ``shift`` setup at SS and sign-off's exceptions and constrained checks
+   * - G5
+     - The plan's breakdown left out 21 input-port endpoints (``fh_in_valid`` into the fronthaul
+       stage gates, ``loc_in_valid`` into ``loc_in_ready``, the child links' ``flit_r1``,
+       ``par_dn_flit``), down to -36.2 ps at 800 ps on release 1.3's layout.
+     - low
+     - Each is repaired at its cause by the grade's layout, which places and sizes against the
+       800 ps clock.
+     - The grade's setup at SS
+   * - G6
+     - Release 1.3's VSS drop scales to about 0.92% at 800 ps against the 0.96% share, before any
+       LVT or added cell, and 889 ps was typed in the SDCs, the own checks and the recovery hook.
+     - low
+     - The grid keeps release 1.3's straps over the banks, and the recovery stage keeps RVT where
+       setup allows. Every period-derived figure follows ``design.json``'s period of ``clk``.
+     - The grade's IR figure, and the own checks' bench runs at 0.8 ns

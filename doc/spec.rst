@@ -5,8 +5,10 @@ Scrubbird-ARE is the tree all-reduce engine of one baseband die. The radio unit 
 antennas on eight dies, and the dies form a binary tree with one engine each. Every engine adds
 its die's own Gram and matched-filter partials to the sums of up to two child dies, sends the
 result to its parent, and passes the root's total back down to both children and to the local
-detector. The engine is one flat ASAP7 macro, top module ``scrubbird``, closed at 1.125 GHz
-(889 ps) at SS, 0.63 V, 100 C, with four ``fakeram7_64x256`` SRAMs.
+detector. The engine is one flat ASAP7 macro, top module ``scrubbird``, with four
+``fakeram7_64x256`` SRAMs. Releases 1.0 to 1.3 are closed at 1.125 GHz (889 ps) at SS, 0.63 V,
+100 C. Release 2.0 is the 1.25 GHz grade (800 ps, sign-off level ``scrubbird_1g25``) of the same
+RTL in the same footprint, and main builds that grade.
 
 The ports and registers are specified in :doc:`interface`. This document gives the
 architecture, the sizes and margins and how we derived them, the clocks, the resets and the
@@ -467,7 +469,7 @@ Clocks and resets
      - Domain
    * - ``clk``
      - ``clk``
-     - 0.889 ns in ``func``, 10 ns in ``shift``
+     - 0.800 ns in ``func`` (0.889 ns in the 1.125 GHz grade), 10 ns in ``shift``
      - core, SRAMs, fronthaul
    * - ``apb_pclk``
      - ``apb_pclk``
@@ -475,10 +477,71 @@ Clocks and resets
      - APB registers
 
 The clocks are asynchronous. Uncertainty is 27 ps for setup and 8 ps for hold in both modes.
-Crossings between them are bounded by ``set_max_delay -ignore_clock_latency`` of 0.889 ns with
+Crossings between them are bounded by ``set_max_delay -ignore_clock_latency`` of one core period with
 ``set_false_path -hold``, never by clock groups. They cross only through ``sync_bit``: the
 configuration handshake, the status bits and the snapshot handshake of the counters. Multi-bit
 values cross only while held stable and qualified by a synchronized handshake signal.
+
+The period of ``clk`` is set once, in ``design.json``. The constraints read it through
+``constraints/core_period.tcl``, and the bench, the own checks and the threshold voltage recovery
+floor follow it, so a grade is changed in that one place.
+
+The 1.25 GHz grade
+~~~~~~~~~~~~~~~~~~
+
+The grade keeps every port budget in ns, the APB clock, the ``shift`` mode and the uncertainties,
+so the die's adapters and neighbours keep their windows. Only the core period shrinks, by 89 ps,
+and the register-to-register stages and the paths from an input port to its first register lose
+all of it.
+
+A port budget counts from the reference register's late arrival, while the capturing register
+sees its early arrival, so the 5% derates on the insertion delay (about 290 ps at SS) do not
+cancel. For a downstream ready input, which drives the skid buffer's pop and output load, the
+time left inside the block at SS is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - ``cha_dn_ready``, ``chb_dn_ready`` (ps)
+     - ``det_out_ready`` (ps)
+   * - Period
+     - 800
+     - 800
+   * - Input budget
+     - -445
+     - -355
+   * - Setup uncertainty
+     - -27
+     - -27
+   * - Derates on the insertion delay
+     - -46.6
+     - -46.6
+   * - Port driver (``BUFx2``)
+     - -21.4
+     - -21.4
+   * - Setup of the output register
+     - -18.0
+     - -18.0
+   * - Left for the pin's wire, fan-out and load select
+     - 242
+     - 332
+
+On release 1.3's layout these paths took 284.2 ps, including a 33.7 ps hold buffer at a D pin
+that keeps +45.2 ps of hold at FF without it, so the grade's layout must repair them against the
+800 ps clock. The child and parent data inputs go straight into their port registers and keep
+about 250 ps of the same budget.
+
+The reduction keeps its stage boundaries, because at the root R3 feeds the skid buffers directly:
+a stage between R2 and R3 would make the root's broadcast 5 cycles and its skid peak 7, which the
+bench refuses (:doc:`design_review`, G1). The lane therefore has 800 ps less 27 ps of uncertainty,
+the derates and the flops' clock-to-output and setup for one carry-save row, one 18-bit merging
+adder, the rounding and the saturation. On release 1.3's layout the worst lane path lost 63.6 ps
+to skew between the operand gate's branch and the sum gate's, and 135 ps to an RVT scan flop's
+clock-to-output, so the grade's tree and cell choice come before any change of logic.
+
+The threshold voltage recovery floor is 4% of the period, 32 ps at 800 ps. Bounds on the reset
+and ``test_mode`` pins and on the crossings are one core period, 800 ps.
 
 ``rst_n`` (core) and ``apb_presetn`` (APB) are active low and asynchronous at the pin. Each is
 taken through a two-flop ``reset_sync`` into a synchronous reset of its domain. ``test_mode``
