@@ -359,3 +359,18 @@ drc-windows-bad:
 	! $(KLAYOUT_PYTHON) scripts/drc_windows.py $(DRC_BAD) > $(DRC_BAD).txt
 	grep -q "window0.gds: no clear window" $(DRC_BAD).txt
 	echo "drc-windows-bad: a window file with the shapes of two windows refused: PASS"
+
+# Setup endpoints of the functional mode at SS that keep less than SETUP_CLASS_WITHIN ps, by the
+# class of their startpoint, on the last sign-off run's parasitics (a report, not a check)
+SETUP_CLASS_WITHIN ?= 89
+SETUP_CLASS_SPEF ?= $(BUILD)/signoff/$(LEVEL)/parasitics/SS.spef
+SETUP_CLASS_NETLIST ?= $(FLOW_FINAL)/scrubbird.v
+.PHONY: setup-classes
+setup-classes:
+	@test -s $(SETUP_CLASS_SPEF) || { echo "setup-classes: missing $(SETUP_CLASS_SPEF)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	@LIB_FILES="$(VIEW_LIBS_ss)" NETLIST=$(SETUP_CLASS_NETLIST) SPEF=$(SETUP_CLASS_SPEF) \
+	  SDC=constraints/scrubbird_func.sdc WITHIN=$(SETUP_CLASS_WITHIN) RESULT=$(CHECKS_DIR)/setup_classes.txt \
+	  $(STA) -no_init -exit scripts/setup_classes.tcl > $(CHECKS_DIR)/setup_classes.log 2>&1 \
+	  || { tail -5 $(CHECKS_DIR)/setup_classes.log; exit 1; }
+	@cat $(CHECKS_DIR)/setup_classes.txt
