@@ -6,6 +6,7 @@ module config_sync (
   input  logic        clk,
   input  logic        reset,
   input  logic        load_acknowledge,
+  input  logic        apb_reset,
   input  logic [11:0] offer,
   output logic        load_request,
   output logic        loaded,
@@ -17,12 +18,24 @@ module config_sync (
 );
 
   logic acknowledge_seen;
+  logic apb_reset_seen;
 
   sync_bit u_acknowledge_sync (
     .clk      (clk),
     .reset    (reset),
     .data_in  (load_acknowledge),
     .data_out (acknowledge_seen)
+  );
+
+  // The APB registers reset synchronously, so until their reset is seen to end here their
+  // acknowledge and offer may still hold power-up values. Nothing is requested or loaded until then.
+  sync_bit #(
+    .RESET_VALUE (1'b1)
+  ) u_apb_reset_sync (
+    .clk      (clk),
+    .reset    (reset),
+    .data_in  (apb_reset),
+    .data_out (apb_reset_seen)
   );
 
   always_ff @(posedge clk) begin
@@ -34,7 +47,7 @@ module config_sync (
       child_b_enable <= 1'b0;
       scale <= 1'b0;
       batch_size <= 7'd64;
-    end else if (load_request && acknowledge_seen) begin
+    end else if (load_request && acknowledge_seen && !apb_reset_seen) begin
       load_request <= 1'b0;
       loaded <= 1'b1;
       role <= offer[1:0];
@@ -42,7 +55,7 @@ module config_sync (
       child_b_enable <= offer[3];
       scale <= offer[4];
       batch_size <= offer[11:5];
-    end else if (!loaded && !load_request && !acknowledge_seen) begin
+    end else if (!loaded && !load_request && !acknowledge_seen && !apb_reset_seen) begin
       load_request <= 1'b1;
     end
   end

@@ -178,6 +178,7 @@ module scrubbird (
     .clk              (clk),
     .reset            (core_reset),
     .load_acknowledge (load_acknowledge),
+    .apb_reset        (apb_reset),
     .offer            (offer),
     .load_request     (load_request),
     .loaded           (loaded),

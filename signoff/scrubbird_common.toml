@@ -69,6 +69,11 @@ from = ["u_apb.load_acknowledge", "u_apb.snapshot_request", "u_child_a.u_ingress
 reason = "handshake and link levels, each through a two-flop sync_bit"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_reset.stage2"]
+reason = "the APB reset, through a two-flop sync_bit, holds off the configuration request until the APB registers have reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_apb.offer"]
 reason = "the configuration offer is held while the synchronized acknowledge loads the running copy"
