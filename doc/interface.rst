@@ -327,6 +327,9 @@ Where requests meet
    * - An APB reset during the configuration handshake
      - The core waits for an acknowledge, which follows once the APB reset ends, with the default
        configuration.
+   * - A core reset that ends while the APB side is still in reset
+     - The core raises no request and loads nothing until it has seen the APB reset end, so every
+       core port stays closed until then, whatever the APB registers held at power-up.
    * - ``loc_in`` and the child links in one cycle
      - The order is free. Local slot s always pairs with slot s of each child's stream.
    * - A downstream ready falls while its skid buffer is full

@@ -444,8 +444,10 @@ Roles and configuration
 ``det_out`` is always enabled. ``cha_dn`` and ``chb_dn`` are enabled with their child.
 
 The core takes its copy of the configuration over a four-phase request and acknowledge handshake
-after each core reset, and holds it until the next core reset. No core port accepts a transfer
-until that copy is loaded. The running copy is readable over APB, and ``STATUS.pending`` shows
+after each core reset, and holds it until the next core reset. The core raises its request only
+once it has seen the APB domain's own reset end, through a ``sync_bit`` that resets to asserted,
+because the APB registers reset synchronously and hold their power-up state until the APB clock
+has run. No core port accepts a transfer until that copy is loaded. The running copy is readable over APB, and ``STATUS.pending`` shows
 when the APB registers differ from it. Writes to ``CONFIG`` while the core runs take effect at the
 next core reset.
 
