@@ -96,9 +96,9 @@ include scripts/lef.mk
 
 # Everything from a clean checkout to GDS, the whole sign-off run, the views from its parasitics,
 # their read-back and the own checks. SIGNOFF_FLAGS=--release adds the release bars.
-# Release 1.3 is a new full layout of release 1.2's RTL for the same footprint. Release 1.1's
-# layout, rebuilt from its commit, is the start of sign-off's [frozen] table, and the new LEF and
-# the mean clock arrivals are held to release 1.2's.
+# The grade's layout takes release 1.2's place on the die. Release 1.1's layout, rebuilt from its
+# commit, is the start of sign-off's [frozen] table, and the new LEF and the mean clock arrivals
+# are held to release 1.2's.
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) --no-print-directory synth
