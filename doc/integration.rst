@@ -15,6 +15,20 @@ SIGNOFF_FLAGS=--release`` of the release commit, builds it again. Release 1.2's 
 release 1.1's with a metal-only patch (Changes in release 1.2 below). Each figure below names the
 run or file that it comes from.
 
+The 1.25 GHz grade
+------------------
+
+Main builds the 1.25 GHz grade, which is to become release 2.0: the same RTL, function and
+footprint with ``clk`` at 800 ps in ``func``. It is not released yet, and the die should take
+release 1.3 until it is. For the die the grade changes the period in the SDC of ``func`` and its
+crossing bounds (800 ps), the scan port budget (320 ps, 40% of the period), and every mask, the
+netlist, the SPEF and the timing models, since the layout is new. The APB clock, the ``shift``
+mode, the uncertainties and every port budget in ns stay as they are, and so do the outline,
+pins, pin order and LEF (sign-off ``frozen`` passed in ``signoff_09``). In ``signoff_09`` the
+static drop is 0.99% on ``VDD`` and 0.97% on ``VSS``, so the grade takes 0.01% more of the die's
+VSS budget than release 1.3's share of 0.96% allows until that is mended. Its open items are
+listed in the README.
+
 Changes in release 1.3
 ----------------------
 

@@ -25,7 +25,8 @@ shipped, and gives sign-off's partial runs of such a mode on release 1.3's layou
 ``so_shift2``). `ir_01 <ir_01.rst>`_ traces the static drop beside child B's banks and tries supply
 straps over the banks on ``route_07``'s routed layout before ``route_08`` takes them, and
 `power_01 <power_01.rst>`_ gives the threshold voltage recovery that ``route_09`` adds. `drc_01 <drc_01.rst>`_
-gives sign-off's DRC on 40 further draws of windows of ``route_09``. The ``route`` runs of release 1.1 give the area of the floorplan check
+gives sign-off's DRC on 40 further draws of windows of ``route_09``. From ``route_10`` on, the runs
+are of the 1.25 GHz grade, at 800 ps, and their WNS is against that period. The ``route`` runs of release 1.1 give the area of the floorplan check
 (cells, taps and spares), and their WNS is sign-off's where its timing checks ran and the flow's
 own estimate otherwise. ``signoff.csv`` was renewed once for release 1.1, by ``signoff_04``, and
 once for release 1.2, by ``signoff_05``, which judged the metal-only patch on release 1.1's
@@ -253,3 +254,38 @@ straps, and by ``signoff_08`` on ``route_09``, release 1.3's layout.
      - 19 edges, free tracks
      - 0
      - 11,799
+   * - `route_10 <route_10_11.rst>`_
+     - routed, the 1.25 GHz grade's first full flow at 800 ps, partial sign-off run ``so_r10``
+       (slack, electrical), PASS
+     - +17.3
+     - 0
+     - +5.4 (FF)
+     - 23 edges, free tracks
+     - 0
+     - 12,126
+   * - `route_11 <route_10_11.rst>`_
+     - routed, ``route_10`` with a 12 ps hold margin for input ports on the routed layout
+     - +17.3
+     - 0
+     - +9.6 (FF)
+     - 23 edges, free tracks
+     - 0
+     - 12,126
+   * - `signoff_09 <signoff_09.rst>`_
+     - routed (``route_11``), whole sign-off run of ``scrubbird_1g25`` with ``--record``, SIGNOFF FAIL (gatesim, clocks)
+     - +17.3
+     - 0
+     - +9.6 (FF)
+     - 23 edges, free tracks
+     - 0
+     - 12,126
+   * - `route_12 <route_10_11.rst>`_
+     - routed, ``route_11``'s flow on the RTL with the configuration load held until the APB
+       reset ends, partial sign-off runs ``so_proto`` (gatesim, crossings, structure, equiv) and
+       ``so_r12`` (slack, electrical), PASS
+     - +9.3
+     - 0
+     - +9.0 (FF)
+     - not read
+     - not read
+     - not read

@@ -91,6 +91,20 @@ Hold buffers                    not counted   6,221         5,273
 Router violations               0             0             0
 ==============================  ============  ============  ==================
 
+route_12
+--------
+
+``route_12`` is the same flow on the RTL that holds the configuration load until the APB reset has
+ended (commit ``8cc5a93``, ``runs/signoff_09.rst``), built in a working folder of its own. Its
+partial sign-off runs passed the gate-level runs on both netlists, crossings, structure and
+equivalence (``so_proto``), and slack and electrical rules (``so_r12``): setup +9.3 ps (func) and
++40.8 ps (shift) at SS, hold +9.0 ps at FF and +23.4 ps at SS. On ``so_r12``'s parasitics the
+mean arrival of ``clk`` is 312.6 ps at SS and 193.5 ps at FF (``make clock-mean``), 18.7 and
+15.9 ps later than release 1.2's, and ``u_reduction.operand_b[218]`` lies 46.7 ps after the mean.
+It has 6,978 hold buffers. The small change of netlist moved the tree by 27 ps of mean arrival,
+but the operand registers end late in both runs, which points at the operand gate's branch
+rather than at chance.
+
 What failed or went unchecked: the hold buffer count is over its limit, and the gate-level runs
 of ``signoff_09`` failed (``runs/signoff_09.rst``). ``route_10``'s placed cell count is
 ``route_11``'s less its one extra delay cell, not counted separately.

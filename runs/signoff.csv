@@ -22,3 +22,26 @@ scrubbird,setup_slack_ns,0.046822
 scrubbird,synth_cells,40867
 scrubbird,timed_endpoints,97741
 scrubbird,wire_length_um,725294
+scrubbird_1g25,bench_broadcast_latency_cycles,3
+scrubbird_1g25,bench_cycles,2789
+scrubbird_1g25,bench_fronthaul_latency_cycles,2
+scrubbird_1g25,bench_skid_peak_a,6
+scrubbird_1g25,bench_skid_peak_b,6
+scrubbird_1g25,bench_skid_peak_detector,6
+scrubbird_1g25,bench_steady_end_ns,1696.81
+scrubbird_1g25,bench_steady_start_ns,468.01
+scrubbird_1g25,bench_sustained_flits_per_cycle,1
+scrubbird_1g25,bench_uplink_latency_cycles,4
+scrubbird_1g25,cell_area_um2,12022.7
+scrubbird_1g25,core_area_um2,39643.6
+scrubbird_1g25,die_area_um2,41432.4
+scrubbird_1g25,excepted_endpoints,2276
+scrubbird_1g25,exceptions,17
+scrubbird_1g25,hold_slack_ns,0.009581
+scrubbird_1g25,max_delays_ns,0.8
+scrubbird_1g25,period_ns,0.8
+scrubbird_1g25,power_mw,69.0389
+scrubbird_1g25,setup_slack_ns,0.017325
+scrubbird_1g25,synth_cells,42304
+scrubbird_1g25,timed_endpoints,97741
+scrubbird_1g25,wire_length_um,727876
