@@ -79,17 +79,17 @@ shares its arrival. Neither cause was tried in this run.
 Figures
 -------
 
-==============================  ============  ============  ==================
-Figure                          ``route_10``  ``route_11``  release 1.3
-==============================  ============  ============  ==================
-Setup at SS, func (sign-off)    +17.3         +17.3         +46.8 at 889 ps
-Setup at SS, shift (sign-off)   +34.8         +34.8         +66.1
-Hold at FF (sign-off)           +5.4          +9.6          +9.6
-Placed cells                    58,485        58,486        55,960
-LVT / RVT / SLVT cells          6,073 / 52,413 / 0 (route_11)              3,262 / 52,698 / 0
-Hold buffers                    not counted   6,221         5,273
-Router violations               0             0             0
-==============================  ============  ============  ==================
+==============================  ====================  ====================  ====================
+Figure                          ``route_10``          ``route_11``          release 1.3
+==============================  ====================  ====================  ====================
+Setup at SS, func (sign-off)    +17.3 ps              +17.3 ps              +46.8 ps at 889 ps
+Setup at SS, shift (sign-off)   +34.8 ps              +34.8 ps              +66.1 ps
+Hold at FF (sign-off)           +5.4 ps               +9.6 ps               +9.6 ps
+Placed cells                    58,485                58,486                55,960
+LVT / RVT / SLVT cells          not counted           6,073 / 52,413 / 0    3,262 / 52,698 / 0
+Hold buffers                    not counted           6,221                 5,273
+Router violations               0                     0                     0
+==============================  ====================  ====================  ====================
 
 route_12
 --------
