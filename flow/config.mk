@@ -67,10 +67,12 @@ export PLACE_DENSITY         ?= 0.60
 export PRE_CTS_TCL            = $(HOOKS)/cts_pre.tcl
 export POST_CTS_TCL           = $(HOOKS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Gates of the stage pairs, each pair fed from one tree net: the fronthaul's first and second stages
+# Gates of the stage pairs, each pair fed from one tree net: the fronthaul's first and second stages.
+# The local stage's gate and the reduction's operand gate are no longer paired: at 800 ps the
+# operand branch below the shared net ended late, two operand registers stood 49.6 ps after the
+# mean against sign-off's 40 ps (signoff_09), and the pair cost 913 hold buffers (route_13).
 export CLOCK_STAGE_PAIRS ?= u_fronthaul.g_half[0].u_first_gate,u_fronthaul.g_half[0].u_second_gate \
-  u_fronthaul.g_half[1].u_first_gate,u_fronthaul.g_half[1].u_second_gate \
-  u_local.u_gate,u_reduction.u_operand_gate
+  u_fronthaul.g_half[1].u_first_gate,u_fronthaul.g_half[1].u_second_gate
 export CLOCK_ROOT_DELAY_CELL ?= BUFx6f_ASAP7_75t_L
 
 # Timing repair, at the slow and the fast corner
