@@ -93,7 +93,10 @@ utl::info FLW 986 "threshold voltage recovery: floor [format %.0f $floor] ps at 
 
 utl::info FLW 980 "threshold voltage recovery: [llength $candidates] LVT cells may take RVT, $kept_clock clock cells keep LVT, worst setup [format %.2f [expr {1e12 * [sta::worst_slack_cmd max]}]] ps, electrical violations $violations_before"
 
+# The timer names an instance without the escapes that the database keeps in bus indices
+# (out_flit[258] against out_flit\[258\]): swapped cells are found by the timer's name.
 set swapped {}
+set database_name {}
 foreach step {200 150 110 80} {
   if {$step <= $floor} {
     continue
@@ -109,6 +112,7 @@ foreach step {200 150 110 80} {
     lassign $candidate name inst lvt rvt
     $inst swapMaster [$db findMaster $rvt]
     dict set swapped $name $candidate
+    dict set database_name [string map {\\ {}} $name] $name
   }
   set count [llength $batch]
   # cells back to LVT on the paths that fell under the floor
@@ -121,7 +125,11 @@ foreach step {200 150 110 80} {
     set back 0
     foreach path $paths {
       foreach point [get_property $path points] {
-        set name [get_full_name [get_cells -of_objects [get_property $point pin]]]
+        set timer_name [get_full_name [get_cells -of_objects [get_property $point pin]]]
+        if {![dict exists $database_name $timer_name]} {
+          continue
+        }
+        set name [dict get $database_name $timer_name]
         if {[dict exists $swapped $name]} {
           lassign [dict get $swapped $name] name inst lvt rvt
           $inst swapMaster [$db findMaster $lvt]
@@ -132,7 +140,11 @@ foreach step {200 150 110 80} {
     }
     incr restored $back
     if {$back == 0} {
-      utl::error FLW 981 "[llength $paths] paths under the setup floor of $floor ps with no recovered cell on them"
+      set first [lindex $paths 0]
+      set endpoint [get_full_name [get_property $first endpoint]]
+      utl::error FLW 981 "[llength $paths] paths under the setup floor of $floor ps with no recovered cell on them,\
+        first into $endpoint at [format %.2f [get_property $first slack]] ps\
+        ([expr {[dict exists $under_before $endpoint] ? "[format %.2f [dict get $under_before $endpoint]] ps before any swap" : "not under the floor before"}])"
     }
   }
   if {[llength [own_paths_under_floor $floor $under_before]]} {
