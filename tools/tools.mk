@@ -123,6 +123,9 @@ $(abspath $(SYNTH_NETLIST)): $(SYNTH_NETLIST) ;
 # arrive within 30 ps of the mean clock arrival, so the whole tree is held to 30 ps. The sink
 # slew aim at the slow corner keeps clock pins under 60 ps at the typical one. The tree is
 # built of LVT buffers, whose shorter insertion delay leaves less to the 5% derates.
+# Sink clusters span at most 40 um: the builder's own span gave the 1.25 GHz grade's tree a
+# level more than release 1.3's and a mean arrival 20 ps later at SS, and 40 um, with the root
+# delay cell, puts it within 1 ps of the die's figure (route_13, runs/route_13.rst).
 CTS_BUFFERS = $(foreach drive,4 8 12f 16f 24,BUFx$(drive)_ASAP7_75t_L)
-LAYOUT_TOOL_SETTINGS = CTS_ARGS="-sink_clustering_enable -repair_clock_nets -max_skew 30 -max_sink_slew 70 \
+LAYOUT_TOOL_SETTINGS = CTS_ARGS="-sink_clustering_enable -repair_clock_nets -max_skew 30 -max_sink_slew 70 -sink_clustering_max_diameter 40 \
   -buf_list {$(CTS_BUFFERS)} -root_buf BUFx24_ASAP7_75t_L"
