@@ -44,6 +44,7 @@ proc startpoint_class {path classes} {
 set within $::env(WITHIN)
 set counts [dict create]
 set worst [dict create]
+set worst_path [dict create]
 set failing [dict create]
 foreach path [find_timing_paths -path_delay max -slack_max $within -group_path_count 1000000 -endpoint_path_count 1] {
   set class [startpoint_class $path $classes]
@@ -54,6 +55,7 @@ foreach path [find_timing_paths -path_delay max -slack_max $within -group_path_c
   }
   if {![dict exists $worst $class] || $slack < [dict get $worst $class]} {
     dict set worst $class $slack
+    dict set worst_path $class "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
   }
 }
 
@@ -68,4 +70,10 @@ foreach {class patterns} $classes {
   puts $result [format "%-22s %10d %10d %10.1f" $class [dict get $counts $class] $fails [dict get $worst $class]]
 }
 puts $result [format "worst setup %.1f ps" [worst_slack -max]]
+puts $result "worst path of each class:"
+foreach {class patterns} $classes {
+  if {[dict exists $worst_path $class]} {
+    puts $result [format "  %-22s %s" $class [dict get $worst_path $class]]
+  }
+}
 close $result
