@@ -208,7 +208,13 @@ proc reference {clock} {
   list -clock $clock -reference_pin "\[get_pins {$name}\]"
 }
 
+# The grade's period file is the one source besides the helper: the hand-off SDC takes the period
+# that it set in this session as a plain figure.
 proc refuse_source {file} {
+  if {[file tail $file] eq "core_period.tcl"} {
+    interp eval recorder [list set core_period $::core_period]
+    return
+  }
   if {[file tail $file] ne "sdc.tcl"} {
     error "the hand-off SDC must stand alone, but the constraints source $file"
   }
