@@ -26,13 +26,17 @@ shipped, and gives sign-off's partial runs of such a mode on release 1.3's layou
 straps over the banks on ``route_07``'s routed layout before ``route_08`` takes them, and
 `power_01 <power_01.rst>`_ gives the threshold voltage recovery that ``route_09`` adds. `drc_01 <drc_01.rst>`_
 gives sign-off's DRC on 40 further draws of windows of ``route_09``. From ``route_10`` on, the runs
-are of the 1.25 GHz grade, at 800 ps, and their WNS is against that period. The ``route`` runs of release 1.1 give the area of the floorplan check
+are of the 1.25 GHz grade, at 800 ps, and their WNS is against that period. `closure_01
+<closure_01.rst>`_ gathers the grade's timing closure by class of endpoint from release 1.3's
+layout to ``route_13``, and has no row. The ``route`` runs of release 1.1 give the area of the floorplan check
 (cells, taps and spares), and their WNS is sign-off's where its timing checks ran and the flow's
 own estimate otherwise. ``signoff.csv`` was renewed once for release 1.1, by ``signoff_04``, and
 once for release 1.2, by ``signoff_05``, which judged the metal-only patch on release 1.1's
 layout. That patch changes no cell, so its area is release 1.1's. For release 1.3 it was renewed
 by ``signoff_06`` on ``route_07``, by ``signoff_07`` on ``route_08``, which adds the bank
-straps, and by ``signoff_08`` on ``route_09``, release 1.3's layout.
+straps, and by ``signoff_08`` on ``route_09``, release 1.3's layout. The 1.25 GHz grade's rows
+(``scrubbird_1g25``) were written by ``signoff_09`` on ``route_11`` and renewed by ``signoff_10``
+and ``signoff_11`` on ``route_13``, release 2.0's layout.
 
 .. list-table::
    :header-rows: 1
@@ -289,3 +293,30 @@ straps, and by ``signoff_08`` on ``route_09``, release 1.3's layout.
      - not read
      - not read
      - not read
+   * - `route_13 <route_13.rst>`_
+     - routed, ``route_12`` with the local and operand gates unpaired and sink clusters of at
+       most 40 um, and the recovery stage's name fix
+     - +31.6
+     - 0
+     - +9.4 (FF)
+     - 13 edges, free tracks
+     - 0
+     - 11,998
+   * - `signoff_10 <signoff_10_11.rst>`_
+     - routed (``route_13``), whole sign-off run of ``scrubbird_1g25`` with ``--record``, SIGNOFF
+       FAIL (clocks: the pending row of the port register window had nothing left to fail)
+     - +31.6
+     - 0
+     - +9.4 (FF)
+     - 13 edges, free tracks
+     - 0
+     - 11,998
+   * - `signoff_11 <signoff_10_11.rst>`_
+     - routed (``route_13``), whole sign-off run of ``scrubbird_1g25`` with ``--record`` and
+       nothing pending, SIGNOFF PASS
+     - +31.6
+     - 0
+     - +9.4 (FF)
+     - 13 edges, free tracks
+     - 0
+     - 11,998
