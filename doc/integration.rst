@@ -2,32 +2,86 @@ Integration notes
 =================
 
 ``scrubbird`` is the tree all-reduce engine of one baseband die: a flat ASAP7 macro of 257.472 x
-160.92 um with four ``fakeram7_64x256`` SRAMs, a 1.125 GHz core clock and an APB register block on
-a clock of its own. These notes describe release 1.3 for the die integrator and for the software
-that configures the tree. The ports and registers are specified in :doc:`interface`, and the
+160.92 um with four ``fakeram7_64x256`` SRAMs, a core clock and an APB register block on a clock
+of its own. These notes describe release 2.0, the 1.25 GHz grade (core clock 800 ps), for the die
+integrator and for the software that configures the tree, and what changed from release 1.3,
+the 1.125 GHz part (889 ps). The ports and registers are specified in :doc:`interface`, and the
 architecture in :doc:`spec`.
 
-Release 1.3 is a new full layout of release 1.2's RTL in release 1.2's footprint, made from
-the RTL by ``make flow-final`` (layout run ``route_09``: ``route_07`` of ``runs/route_06_07.rst``
-with supply straps over the SRAM banks, ``runs/ir_01.rst``, and RVT cells where setup allows,
-``runs/power_01.rst``). The whole sign-off run ``signoff_08`` judged it, and the release run ``release_1_3``, a clean ``make signoff
-SIGNOFF_FLAGS=--release`` of the release commit, builds it again. Release 1.2's layout was
-release 1.1's with a metal-only patch (Changes in release 1.2 below). Each figure below names the
+Release 2.0 is a new full layout of release 1.3's RTL, with one change (the configuration load
+waits for the APB reset to end, :doc:`interface`), in release 1.2's footprint, made from the RTL
+by ``make flow-final`` (layout run ``route_13``, ``runs/route_13.rst``). The whole sign-off run
+``signoff_11`` judged it (SIGNOFF PASS, ``runs/signoff_10_11.rst``), and the release run
+``release_2_0``, a clean ``make signoff SIGNOFF_FLAGS=--release`` of the release commit, builds
+it again. Where a section below gives release 1.3's figures, it says so. Each figure names the
 run or file that it comes from.
 
-The 1.25 GHz grade
-------------------
+Changes in release 2.0
+----------------------
 
-Main builds the 1.25 GHz grade, which is to become release 2.0: the same RTL, function and
-footprint with ``clk`` at 800 ps in ``func``. It is not released yet, and the die should take
-release 1.3 until it is. For the die the grade changes the period in the SDC of ``func`` and its
-crossing bounds (800 ps), the scan port budget (320 ps, 40% of the period), and every mask, the
-netlist, the SPEF and the timing models, since the layout is new. The APB clock, the ``shift``
-mode, the uncertainties and every port budget in ns stay as they are, and so do the outline,
-pins, pin order and LEF (sign-off ``frozen`` passed in ``signoff_09``). In ``signoff_09`` the
-static drop is 0.99% on ``VDD`` and 0.97% on ``VSS``, so the grade takes 0.01% more of the die's
-VSS budget than release 1.3's share of 0.96% allows until that is mended. Its open items are
-listed in the README.
+The die takes release 2.0 in release 1.3's place with a new core period: the outline, the pins
+and their order, the abstract, the mean clock arrivals and the block's share of the IR budget
+stay as they were, and every mask, the netlist, the SPEF and the timing models are new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View or item
+     - Release 2.0 against release 1.3
+     - Shown by
+   * - Period of ``clk`` in ``func``
+     - 800 ps (889 ps); ``apb_pclk`` 10 ns and both clocks 10 ns in ``shift``, unchanged
+     - ``design.json``, the SDC of each mode
+   * - SDC
+     - the clock, the crossing bounds and the bounds of ``rst_n``, ``apb_presetn`` and
+       ``test_mode`` at 800 ps; the scan port budget 320 ps (40% of the period); every other
+       port budget, uncertainty and derate unchanged
+     - ``constraints/``, ``make views`` (hand-off SDC)
+   * - Every mask, the GDS, netlist, SPEF and timing models
+     - new, written from the new layout
+     - ``make views``
+   * - Outline, ports, pin shapes and pin order
+     - unchanged
+     - sign-off ``frozen`` against release 1.1's DEF as ``make eco-base`` rebuilds it
+   * - LEF abstract
+     - unchanged
+     - ``make lef-check`` against ``signoff/lef_1_2.summary``: 3,411 pins with
+       3,432 shapes and 13 obstruction layers equal
+   * - Mean clock arrival of ``clk`` at SS and FF
+     - 295.6 and 178.3 ps (release 1.3 291.4 and 177.9 ps; the die's figure 293.9 and 177.6 ps)
+     - ``make clock-mean`` on ``signoff_11``'s parasitics, within 5 ps of release 1.2's
+   * - Mean clock arrival of ``apb_pclk`` at SS and FF
+     - 89.9 and 49.8 ps (release 1.3 90.0 and 50.1 ps; the die's figure 90.8 and 51.4 ps)
+     - ``make clock-mean``
+   * - Static IR drop, ``VDD`` and ``VSS``
+     - 0.99% and 0.87% (0.93% and 0.83%), within the block's share of 1.13% and 0.96%
+     - sign-off ``ir`` in ``signoff_11``
+   * - Workload power at TT
+     - 69.3 mW (63.3 mW), at 1.25 GHz; leakage 0.54 mW (0.54 mW)
+     - sign-off ``power`` in ``signoff_11``
+   * - Setup at SS, hold at FF and SS
+     - +31.6 ps (func) and +34.8 ps (shift) at 800 ps; hold +9.4 ps at FF and +30.6 ps at SS
+     - sign-off ``slack`` in ``signoff_11``
+   * - Hold buffers
+     - 5,132 (5,273)
+     - ``make hold-classes``
+   * - Threshold voltages
+     - 5,562 LVT and 51,240 RVT cells, no SLVT (3,262 LVT, 52,698 RVT)
+     - ``make check-targets`` on the final DEF
+   * - Spare cells
+     - 46 groups, 460 spares and 46 ties, as in release 1.1, none used
+     - flow log of the spare cell hook
+   * - Configuration load
+     - the core requests its configuration only once it has seen the APB reset end
+     - :doc:`interface`, bench runs and gate-level runs in ``signoff_11``
+
+For the die the grade changes the period in the SDC of ``func`` and every period-derived bound,
+the Liberty models (their arcs are those of the new layout), the netlist, the SPEF, the GDS and
+the power, which rises with the clock. It changes neither the outline, the pins, the LEF, the
+mean clock arrivals the die's neighbours are balanced to, nor the block's share of the IR budget.
+The clock tree builds its sink clusters at most 40 um across and no longer pairs the local and
+operand gates, which keeps the mean arrival within 5 ps of the die's figure (:doc:`spec`, Clock
+tree and scan).
 
 Changes in release 1.3
 ----------------------
@@ -331,7 +385,7 @@ Clocks and timing
      - Domain
    * - ``clk``
      - ``clk``
-     - 889 ps
+     - 800 ps (889 ps in release 1.3)
      - 10 ns
      - core, SRAMs, fronthaul, scan chains 0 to 15
    * - ``apb_pclk``
@@ -363,18 +417,25 @@ budgets in ``func`` are:
    * - APB (``apb_*``)
      - 4 ns
    * - Scan ports of chains 0 to 15 and ``scan_en``, on ``clk``
-     - 355.6 ps (40% of the period)
+     - 320 ps (40% of the period; 355.6 ps in release 1.3)
    * - Scan ports of chain 16, on ``apb_pclk``
      - 4 ns
 
 In ``shift`` every port has 4 ns. ``rst_n``, ``apb_presetn`` and ``test_mode`` have no budget.
-Their paths are bounded by 889 ps with ``set_max_delay -ignore_clock_latency`` instead.
+Their paths are bounded by one core period (800 ps) with ``set_max_delay -ignore_clock_latency``
+instead.
 
 Reference registers
 ~~~~~~~~~~~~~~~~~~~
 
 Sign-off finds the mean anew at each corner and counts the port budgets from the register nearest
-it. The hand-off SDC names one register clock pin per clock as ``-reference_pin`` for both corners
+it. In release 2.0 (``make views`` on ``signoff_11``'s parasitics) the hand-off SDC names
+``u_broadcast.u_skid_a.g_entry[2].stored[55]$_DFF_P_/CLK`` for ``clk`` (0.003 ps after the
+mean of 295.664 ps at SS, 0.205 ps before the mean of 178.246 ps at FF; its early and late
+arrivals lie within 1.50 ps of sign-off's references) and
+``u_apb.snapshot_copy[42]$_DFFE_PP_/CLK`` for ``apb_pclk`` (0.007 and 0.018 ps after the means of
+89.868 and 49.822 ps). The rest of this section gives release 1.3's references and how they are
+chosen, which is unchanged. The hand-off SDC names one register clock pin per clock as ``-reference_pin`` for both corners
 and both modes, the one whose early and late arrivals at SS and FF lie nearest those of sign-off's
 references, measured on sign-off's parasitics of both corners in one session. It may stand behind
 a clock gate, as sign-off's own references do, and then a timer that holds ``scan_en`` at 1 with
@@ -616,6 +677,14 @@ that started a batch without a credit.
 Power and IR drop
 -----------------
 
+Release 2.0's power, from ``signoff_11`` over the same workload at 800 ps (468.0 to 1,696.8 ns),
+is 69.3 mW: 7.4 mW in the clock network, 19.3 mW in the sequential cells, 16.1 mW in the
+combinational cells and 26.5 mW in the SRAMs (an estimate, from the SRAM's typical Liberty), with
+0.54 mW of leakage at TT. Its static drop is 0.99% (6.92 mV) on VDD, at child B's bank 0, and
+0.87% (6.09 mV) on VSS, at ``rebuffer3801`` on the rail between child B's banks (x = 219.3 um,
+y = 79.9 um), within the block's share of 1.13% and 0.96%, with the same supply straps as release
+1.3. The rest of this section gives release 1.3's figures.
+
 Power was computed by ``signoff_08`` (63.34 mW, release 1.2's ``signoff_05`` 64.13 mW) at the
 typical corner over the steady part of the bench's workload run (``test=workload``, 498.7 to
 1,864.2 ns), in which the block sustains one flit per cycle:
@@ -674,7 +743,17 @@ Read-back of the views
 
 ``make views-check`` reads the views as an integrator would, and ``make views-check-bad`` shows
 its pin check failing on a damaged copy of the pin order file. A part that cannot run (a missing
-file, an unread line, an empty report) fails. The figures below come from ``make views-check``
+file, an unread line, an empty report) fails.
+
+On release 2.0's views (``make views`` on ``signoff_11``'s parasitics) the read-back passed:
+setup at SS read +30.14 ps in ``func`` and +33.28 ps in ``shift`` against sign-off's +31.64 and
++34.78 ps (-1.50 ps each, within the 2 ps allowed, from the one hand-off reference against
+sign-off's per-corner ones), setup at FF +0.79 ps off, hold at SS and FF equal (+30.59 and
++9.42 ps), every register and reference with a rising clock edge in the held sessions, the
+Liberty models against flat timing within 2 ps on all 92 rows, and the pin views equal on 3,411
+pins. ``shift`` timed with the kit's Liberty as shipped again stops the clock at 20,942 registers
+behind the gates, as described below. The figures in the rest of this section are release
+1.3's. The figures below come from ``make views-check``
 on the views that ``make views`` wrote from release 1.3's layout and the parasitics of
 ``signoff_08``. The release runs' own read-backs are recorded in ``runs/release_1_2.rst`` and
 ``runs/release_1_3.rst``.

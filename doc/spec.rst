@@ -662,12 +662,18 @@ where release 1.1's changed 1,429 times. A step that must still cross between tw
 buffers, not a lock-up latch. A latch would replace about 1.1 buffers a crossing and is several
 times their area, and it needs its own exceptions in sign-off.
 
-The gates of the stage pairs (the fronthaul's first and second stages of each half, and the local
-stage with the reduction's operand registers) hang on one tree net, so that launch and capture
-part only below the gates. A delay cell between the clock pin and the root buffer
-(``CLOCK_ROOT_DELAY_CELL``) keeps the mean arrival of ``clk`` where the die's neighbours are
-balanced to it, 294 ps at SS and 178 ps at FF, within 5 ps. A new tree does not keep it by itself,
-and the first tree of release 1.3 came out 13 ps early at SS (``runs/route_06_07.rst``).
+The gates of the stage pairs (the fronthaul's first and second stages of each half) hang on one
+tree net, so that launch and capture part only below the gates. Release 1.3 also paired the
+local stage's gate with the reduction's operand gate. At 800 ps the operand branch below that
+shared net ended late, with operand registers up to 49.6 ps after the mean arrival, so the
+1.25 GHz grade leaves the two gates to the tree builder (``runs/route_13.rst``). A delay cell
+between the clock pin and the root buffer (``CLOCK_ROOT_DELAY_CELL``) keeps the mean arrival of
+``clk`` where the die's neighbours are balanced to it, 294 ps at SS and 178 ps at FF, within 5 ps.
+A new tree does not keep it by itself: the first tree of release 1.3 came out 13 ps early at SS
+(``runs/route_06_07.rst``), and the grade's first trees came out 19 to 45 ps late, one buffer
+level deeper. The grade's tree builds its sink clusters at most 40 um across, which gives the
+earliest and tightest tree of the trials in ``route_13`` and, with the delay cell, a mean within
+1 ps of the die's figure on the flow's extraction.
 
 Hold margins and repair
 -----------------------
