@@ -360,6 +360,18 @@ drc-windows-bad:
 	grep -q "window0.gds: no clear window" $(DRC_BAD).txt
 	echo "drc-windows-bad: a window file with the shapes of two windows refused: PASS"
 
+# M7 supply straps over the SRAM banks against the windows of the last drc-windows map (a report)
+# drc-straps-bad gives it that map without its southmost line, which it must refuse.
+.PHONY: drc-straps drc-straps-bad
+drc-straps:
+	$(PYTHON) scripts/drc_straps.py $(FLOW_FINAL)/scrubbird.def build/checks/drc_windows.txt | tee build/checks/drc_straps.txt; \
+	  exit $${PIPESTATUS[0]}
+drc-straps-bad:
+	grep -v "^ *0 [#.]*$$" build/checks/drc_windows.txt > build/checks/drc_windows_cut.txt
+	! $(PYTHON) scripts/drc_straps.py $(FLOW_FINAL)/scrubbird.def build/checks/drc_windows_cut.txt > build/checks/drc_straps_bad.txt
+	grep -q "no union map of 26 by 17 windows): FAIL" build/checks/drc_straps_bad.txt
+	echo "drc-straps-bad: a map without its southmost line refused: PASS"
+
 # Setup endpoints of the functional mode at SS that keep less than SETUP_CLASS_WITHIN ps, by the
 # class of their startpoint, on the last sign-off run's parasitics (a report, not a check)
 SETUP_CLASS_WITHIN ?= 89
