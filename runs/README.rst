@@ -28,7 +28,8 @@ straps over the banks on ``route_07``'s routed layout before ``route_08`` takes 
 gives sign-off's DRC on 40 further draws of windows of ``route_09``. From ``route_10`` on, the runs
 are of the 1.25 GHz grade, at 800 ps, and their WNS is against that period. `closure_01
 <closure_01.rst>`_ gathers the grade's timing closure by class of endpoint from release 1.3's
-layout to ``route_13``, and has no row. The ``route`` runs of release 1.1 give the area of the floorplan check
+layout to ``route_13``, and has no row; nor has `drc_02 <drc_02.rst>`_, sign-off's DRC on 13
+further draws of windows of ``route_13``. The ``route`` runs of release 1.1 give the area of the floorplan check
 (cells, taps and spares), and their WNS is sign-off's where its timing checks ran and the flow's
 own estimate otherwise. ``signoff.csv`` was renewed once for release 1.1, by ``signoff_04``, and
 once for release 1.2, by ``signoff_05``, which judged the metal-only patch on release 1.1's
@@ -314,6 +315,15 @@ and ``signoff_11`` on ``route_13``, release 2.0's layout.
    * - `signoff_11 <signoff_10_11.rst>`_
      - routed (``route_13``), whole sign-off run of ``scrubbird_1g25`` with ``--record`` and
        nothing pending, SIGNOFF PASS
+     - +31.6
+     - 0
+     - +9.4 (FF)
+     - 13 edges, free tracks
+     - 0
+     - 11,998
+   * - `release_2_0 <release_2_0.rst>`_
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of ``cd568e3``, the commit
+       of release 2.0, SIGNOFF PASS with the release bars
      - +31.6
      - 0
      - +9.4 (FF)
