@@ -2,10 +2,12 @@
 // CONFIG is offered to the core over a four-phase handshake after each core reset, and the
 // offer register, held until the next handshake, is the running copy that RUNNING reads back.
 // Sticky bits and counters arrive from the core by a snapshot handshake that runs all the time,
-// and each new request carries the STATUS clears written since the last one.
+// and each new request carries the STATUS clears written since the last one. A core reset
+// resets both halves of that handshake.
 module apb_regs (
   input  logic        clk,
   input  logic        reset,
+  input  logic        core_reset,
   input  logic [11:0] paddr,
   input  logic        psel,
   input  logic        penable,
@@ -86,7 +88,7 @@ module apb_regs (
 
   sync_bit u_acknowledge_sync (
     .clk      (clk),
-    .reset    (reset),
+    .reset    (reset | core_reset),
     .data_in  (snapshot_acknowledge),
     .data_out (acknowledge_seen)
   );
@@ -241,6 +243,12 @@ module apb_regs (
       clear_offer <= 6'b0;
       clear_pending <= 6'b0;
       snapshot_copy <= 54'b0;
+    end else if (core_reset) begin
+      // The core's half of the handshake resets with the core, so this half drops its request
+      // and every clear offered or pending. The copy stays readable.
+      snapshot_request <= 1'b0;
+      clear_offer <= 6'b0;
+      clear_pending <= 6'b0;
     end else begin
       if (!snapshot_request && !acknowledge_seen) begin
         snapshot_request <= 1'b1;

@@ -67,6 +67,13 @@ module scrubbird (
 
   logic                       core_reset;
   logic                       apb_reset;
+  logic                       core_reset_apb;
+
+  logic                       local_ready;
+  logic                       parent_ready;
+  logic                       credit_a;
+  logic                       credit_b;
+  logic                       apb_ready;
 
   logic                       loaded;
   logic [1:0]                 role;
@@ -139,6 +146,25 @@ module scrubbird (
     .reset       (apb_reset)
   );
 
+  // The APB side's half of the status handshake is reset with the core. A synchronizer of its
+  // own catches even a core reset shorter than an APB cycle.
+  reset_sync u_core_reset_apb (
+    .clk         (apb_pclk),
+    .reset_n_pin (rst_n),
+    .test_mode   (test_mode),
+    .reset       (core_reset_apb)
+  );
+
+  // port handshakes in reset
+  // A reset asserts at once, but the registers behind these outputs clear only at the next
+  // edge. Each output is closed by its domain's reset itself, so that no transfer completes and
+  // no credit is granted at an edge at which the logic behind the port is in reset.
+  assign loc_in_ready = local_ready & ~core_reset;
+  assign par_dn_ready = parent_ready & ~core_reset;
+  assign cha_up_credit = credit_a & ~core_reset;
+  assign chb_up_credit = credit_b & ~core_reset;
+  assign apb_pready = apb_ready & ~apb_reset;
+
   // fronthaul
   fronthaul_crossing u_fronthaul (
     .clk       (clk),
@@ -153,13 +179,14 @@ module scrubbird (
   apb_regs u_apb (
     .clk                  (apb_pclk),
     .reset                (apb_reset),
+    .core_reset           (core_reset_apb),
     .paddr                (apb_paddr),
     .psel                 (apb_psel),
     .penable              (apb_penable),
     .pwrite               (apb_pwrite),
     .pwdata               (apb_pwdata),
     .prdata               (apb_prdata),
-    .pready               (apb_pready),
+    .pready               (apb_ready),
     .pslverr              (apb_pslverr),
     .load_request         (load_request),
     .load_acknowledge     (load_acknowledge),
@@ -236,8 +263,8 @@ module scrubbird (
     .root           (root),
     .enable_a       (enable_a),
     .enable_b       (enable_b),
-    .loc_in_ready   (loc_in_ready),
-    .par_dn_ready   (par_dn_ready),
+    .loc_in_ready   (local_ready),
+    .par_dn_ready   (parent_ready),
     .claim_a        (claim_a),
     .claim_b        (claim_b),
     .pop_a          (pop_a),
@@ -261,7 +288,7 @@ module scrubbird (
     .up_valid       (cha_up_valid),
     .up_flit        (cha_up_flit),
     .up_sender_up   (cha_up_sender_up),
-    .up_credit      (cha_up_credit),
+    .up_credit      (credit_a),
     .up_receiver_up (cha_up_receiver_up),
     .spare          (spare_a),
     .claim          (claim_a),
@@ -284,7 +311,7 @@ module scrubbird (
     .up_valid       (chb_up_valid),
     .up_flit        (chb_up_flit),
     .up_sender_up   (chb_up_sender_up),
-    .up_credit      (chb_up_credit),
+    .up_credit      (credit_b),
     .up_receiver_up (chb_up_receiver_up),
     .spare          (spare_b),
     .claim          (claim_b),
@@ -303,7 +330,7 @@ module scrubbird (
     .scan_en    (scan_en),
     .in_valid   (loc_in_valid),
     .in_flit    (loc_in_flit),
-    .in_ready   (loc_in_ready),
+    .in_ready   (local_ready),
     .flit_valid (local_valid),
     .flit       (local_flit)
   );
@@ -357,7 +384,7 @@ module scrubbird (
     .enable_b      (enable_b),
     .parent_valid  (par_dn_valid),
     .parent_flit   (par_dn_flit),
-    .parent_ready  (par_dn_ready),
+    .parent_ready  (parent_ready),
     .sum_valid     (sum_valid),
     .sum_flit      (sum_flit),
     .a_valid       (cha_dn_valid),

@@ -2,6 +2,8 @@
 // On each new request we take the clear mask offered with it, apply it for one cycle, and in
 // the next cycle capture the sticky bits and counters into a holding register and raise the
 // acknowledge. The holding register stays unchanged until the request has fallen and risen again.
+// After a core reset a request counts only once it has been seen low, so one raised before the
+// reset is never served.
 module status_sync (
   input  logic        clk,
   input  logic        reset,
@@ -19,18 +21,29 @@ module status_sync (
 );
 
   logic request_seen;
+  logic armed;
   logic start;
   logic capture;
   logic snapshot_clk;
 
-  sync_bit u_request_sync (
+  sync_bit #(
+    .RESET_VALUE (1'b1)
+  ) u_request_sync (
     .clk      (clk),
     .reset    (reset),
     .data_in  (snapshot_request),
     .data_out (request_seen)
   );
 
-  assign start = request_seen & ~snapshot_acknowledge & ~clear_valid & ~capture;
+  assign start = request_seen & armed & ~snapshot_acknowledge & ~clear_valid & ~capture;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      armed <= 1'b0;
+    end else if (!request_seen) begin
+      armed <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin

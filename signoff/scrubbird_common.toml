@@ -50,7 +50,7 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 scheme = "reset"
 from = ["rst_n", "apb_presetn"]
 modes = ["func"]
-reason = "each reset pin reaches only its own two-flop reset synchronizer"
+reason = "each reset pin reaches only two-flop reset synchronizers: rst_n the core's and the APB side's copy for the status handshake, apb_presetn the APB side's"
 
 [[crossing]]
 scheme = "static"
@@ -61,7 +61,7 @@ reason = "set before the clocks start and held through each test"
 scheme = "other"
 from = ["rst_n", "apb_presetn"]
 modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so each pin drives its domain's synchronous reset; the pins change only while the clocks are stopped"
+reason = "test_mode bypasses the reset synchronizers, so each pin drives its domain's synchronous resets and closes its port handshakes; the pins change only while the clocks are stopped"
 
 [[crossing]]
 scheme = "synchroniser"
