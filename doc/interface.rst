@@ -10,7 +10,8 @@ buffer's pop and output-register load through at most one mux level. ``loc_in_va
 the next value of ``loc_in_ready``, the operand claims and the credit spend, because a transfer
 must count in the cycle in which it happens to keep the refill loop at five cycles. The APB inputs
 are decoded in the cycle of the access, as APB3 with no wait states needs, within their 4 ns
-budget. Outputs hold their value while their valid is low. All ports but the APB ones are timed
+budget. Outputs hold their value while their valid is low, except in the first cycle of a core
+reset. All ports but the APB ones are timed
 on ``clk``.
 
 Ports
@@ -181,7 +182,7 @@ Clock, reset and test (south edge)
    * - ``clk``
      - in
      - 1
-     - Core clock, 889 ps.
+     - Core clock, 800 ps (889 ps in the 1.125 GHz grade).
    * - ``rst_n``
      - in
      - 1
@@ -206,7 +207,9 @@ Clock, reset and test (south edge)
 Link protocol
 -------------
 
-A link is up while both its levels are high. The receiver grants two credits when its link comes
+A link is up while both its levels are high. Each end registers the link state from its own level
+and the partner's level in its input register, so a level change at the pins in cycle t changes
+the link state at its own end in cycle t+1 and at the far end in cycle t+2. The receiver grants two credits when its link comes
 up and one more for each bank that it releases. The sender spends a credit on the first flit of
 each batch. If the receiver's credit is high at the pins in cycle t, the first flit of the batch
 that it grants is at the receiver's pins in cycle t + 7 or later. The receiver grants a bank's
@@ -243,7 +246,7 @@ accesses are decoded (``apb_paddr[1:0]`` is ignored).
      - RW
      - 0x0040_0000
      - [1:0] role (0 leaf, 1 internal, 2 root), [4] child_a_enable, [5] child_b_enable,
-       [8] scale, [22:16] batch_size (32 to 64).
+       [8] scale, [22:16] batch_size (32 to 64). Other bits read 0 and are ignored.
    * - 0x008
      - RUNNING
      - RO
@@ -290,7 +293,11 @@ and two APB cycles before the read's setup phase begins, never a fresher copy. W
 in reset the handshake stops, and a read returns the last copy taken before the reset until the
 handshake runs again after the reset ends. A clear acts once in
 the core domain, within six APB cycles after its write completes, and an event in any later core
-cycle sets its bit and counts again.
+cycle sets its bit and counts again. A core reset resets both halves of the handshake, so a clear
+that the core has not yet taken is dropped, and so is one whose write completes while ``rst_n``
+is low or at the first or second rising edge of ``apb_pclk`` after it rises. ``loaded``, the
+link-up bits and RUNNING's bit 31 pass a two-flop synchronizer and show the core's state of one to
+two APB cycles before the read's setup phase begins.
 
 Where requests meet
 -------------------
@@ -327,6 +334,10 @@ Where requests meet
    * - An APB reset during the configuration handshake
      - The core waits for an acknowledge, which follows once the APB reset ends, with the default
        configuration.
+   * - A STATUS clear whose six APB cycles meet a core reset
+     - The clear acts at most once, within its six APB cycles, and never on events after them.
+   * - An APB reset within six APB cycles after a STATUS clear
+     - The clear may be lost.
    * - A core reset that ends while the APB side is still in reset
      - The core raises no request and loads nothing until it has seen the APB reset end, so every
        core port stays closed until then, whatever the APB registers held at power-up.
@@ -348,7 +359,10 @@ through it.
 
 An APB reset alone (``apb_presetn`` low, ``rst_n`` high) returns ``CONFIG`` to its default,
 clears ``config_refused`` and holds ``apb_pready`` low. The core keeps running on its copy, and after the reset ``STATUS`` shows
-``pending`` whenever ``CONFIG`` differs from ``RUNNING``.
+``pending`` whenever ``CONFIG`` differs from ``RUNNING``. After an APB reset, an access whose
+setup phase begins before the fourth rising edge of ``apb_pclk`` after ``apb_presetn`` rises reads
+RUNNING, ``loaded`` and the link-up bits as 0, and one that begins before the sixth reads the
+core's sticky bits and counters as 0.
 
 Each reset pin asserts its domain's reset at once and releases it at the second rising clock
 edge after the pin rises, through two synchronizer flops. ``apb_pready`` is a register, so after
@@ -357,5 +371,10 @@ fourth. A child flit at the pins at the first or second rising edge of ``clk`` a
 rises is ignored, and from the third on it is dropped and counted while the link is down. ``test_mode`` skips the synchronizers,
 so that the domain's reset follows the pin.
 
-No port accepts a transfer while the logic behind it is in reset: ``loc_in_ready``,
-``par_dn_ready`` and ``apb_pready`` are low, and no credit is granted.
+No port accepts a transfer while the logic behind it is in reset. ``loc_in_ready``,
+``par_dn_ready``, ``cha_up_credit``, ``chb_up_credit`` and ``apb_pready`` are each a register
+gated by its domain's reset, so each is low from the moment its reset pin falls, at every rising
+edge until the domain has left reset, and for the core ports until the configuration is loaded.
+The fall reaches these pins through the synchronizer's asynchronous set and one gate. The path
+from the synchronizer's second flop, and with ``test_mode`` high the path from the reset pin, are
+timed to the port's output budget.

@@ -184,8 +184,9 @@ Link levels
 Each end of an upward link drives a level. The receiver drives ``cha_up_receiver_up`` (or
 ``chb_``) when it is out of reset, its configuration is loaded, its role is not leaf and the
 child is enabled. The sender drives ``par_up_sender_up`` when it is out of reset, loaded and its
-role is not root. The link is up while both levels are high, each end seeing the other's level
-through its input register.
+role is not root. The link is up while both levels are high. Each end registers the link state
+from its own level and the partner's level in its input register, so a level change at the pins
+in cycle t changes the link state at its own end in cycle t+1 and at the far end in cycle t+2.
 
 Credits
 ~~~~~~~
@@ -214,7 +215,7 @@ counted the same way.
 
 When the sender's level falls while the link is up, the receiver flushes that child's banks,
 queue, arrival state and credits, and sets ``link_a_lost`` or ``link_b_lost``. When the receiver's
-level falls, the sender clears its credits and sets ``parent_link_lost``. Slot alignment across
+level falls while the link is up, the sender clears its credits and sets ``parent_link_lost``. Slot alignment across
 the tree is then lost. Software restarts the whole tree with a core reset of every die, and the
 levels make that restart safe whatever the order in which the resets end.
 
@@ -330,10 +331,10 @@ B has a ceiling of 64 from the bank depth and a floor from two rules.
 * The record that straddles the end of batch k must be complete before the credit decision for
   batch k's bank. At full rate the reads of batch k keep step with the writes of batch k+1, so when
   the decision comes with nine reads left the child is writing slot B - 9 of batch k+1. The
-  straddling tail ends at slot 15 at the latest, and the tracker moves its pointer a = 2 cycles
-  after a write, so (B - 9) - 15 >= a, that is B >= 26.
+  straddling tail ends at slot 15 at the latest, and the tracker moves its pointer one cycle
+  after a write (a = 1), so (B - 9) - 15 >= a, that is B >= 25.
 
-We set the floor at 32, which leaves six slots of margin. At B = 17 a mix of matched-filter and
+We set the floor at 32, which leaves seven slots of margin. At B = 17 a mix of matched-filter and
 Gram records would run at about 0.6 flit per cycle.
 
 Local port and broadcast
@@ -433,11 +434,11 @@ Roles and configuration
      - ``par_up``
      - ``par_dn``
    * - Internal
-     - one or two, by the enables
+     - none, one or two, by the enables
      - ``par_up``
      - ``par_dn``
    * - Root
-     - one or two, by the enables
+     - none, one or two, by the enables
      - the skid buffers
      - its own sum
 
