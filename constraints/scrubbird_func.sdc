@@ -83,8 +83,8 @@ set_port_budget $apb_reference {scan_in[16] scan_out[16]} [expr {0.4 * 10000}]
 set_input_delay 0 {*}$core_reference [get_ports {rst_n test_mode}]
 set_input_delay 0 {*}$apb_reference [get_ports apb_presetn]
 # The reset pins reach the reset synchronizers, which retime their release, within one core
-# period. Through them each pin also closes its domain's port handshakes at once, and those
-# paths keep the ports' budgets.
+# period. Through the synchronizers' set pins each also closes its domain's port handshakes, and
+# those paths keep the ports' budgets.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n apb_presetn}] \
   -to [concat [all_registers -data_pins] [all_registers -async_pins]]
 # The reset pins have no phase relation to either clock.
@@ -94,12 +94,8 @@ if {[info exists ::env(SDC_TEST_PINS_FREE)]} {
   # at the 10 ns shift clock, so its tree is timed against that period here. Against 889 ps it
   # missed by 170 ps on paths that neither sign-off mode has, and repair would chase them.
   set_max_delay 10000 -from [get_ports scan_en]
-  # test_mode is static in every test and only steers the reset bypass. Its paths through
-  # the port gates keep the ports' budgets.
-  set_max_delay $core_period -ignore_clock_latency -from [get_ports test_mode] \
-    -to [all_registers -data_pins]
-  # The pin is timed on clk, so its path to apb_pready would count as a crossing.
-  set_max_delay 10000 -ignore_clock_latency -from [get_ports test_mode] -to [get_ports apb_pready]
+  # test_mode is static in every test and only steers the reset bypass.
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports test_mode]
   # test_mode is set before the clocks start.
   set_false_path -hold -from [get_ports test_mode]
 }

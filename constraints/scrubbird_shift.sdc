@@ -67,18 +67,14 @@ set_port_budget $apb_reference {scan_in[16] scan_out[16]} 4000
 set_input_delay 0 {*}$core_reference [get_ports {rst_n test_mode}]
 set_input_delay 0 {*}$apb_reference [get_ports apb_presetn]
 # The reset pins reach the reset synchronizers and, through the test bypass, every
-# synchronous reset; they change only while the clocks are stopped. Their paths through the port
-# gates keep the ports' budgets.
+# synchronous reset; they change only while the clocks are stopped. Their paths through the
+# synchronizers' set pins to the port gates keep the ports' budgets.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n apb_presetn}] \
   -to [concat [all_registers -data_pins] [all_registers -async_pins]]
 # The reset pins have no phase relation to either clock.
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]
-# test_mode is static in every test and only steers the reset bypass. Its paths through the
-# port gates keep the ports' budgets.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports test_mode] \
-  -to [all_registers -data_pins]
-# The pin is timed on clk, so its path to apb_pready would count as a crossing.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports test_mode] -to [get_ports apb_pready]
+# test_mode is static in every test and only steers the reset bypass.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports test_mode]
 # test_mode is set before the clocks start.
 set_false_path -hold -from [get_ports test_mode]
 

@@ -373,8 +373,8 @@ so that the domain's reset follows the pin.
 
 No port accepts a transfer while the logic behind it is in reset. ``loc_in_ready``,
 ``par_dn_ready``, ``cha_up_credit``, ``chb_up_credit`` and ``apb_pready`` are each a register
-gated by its domain's reset, so each is low from the moment its reset pin falls, at every rising
+gated by the second flop of its domain's reset synchronizer, which the pin sets at once, with
+``test_mode`` high too. Each is therefore low from the moment its reset pin falls, at every rising
 edge until the domain has left reset, and for the core ports until the configuration is loaded.
-The fall reaches these pins through the synchronizer's asynchronous set and one gate. The path
-from the synchronizer's second flop, and with ``test_mode`` high the path from the reset pin, are
-timed to the port's output budget.
+With ``test_mode`` high they stay low until the synchronizer releases. The path from that flop
+to the pin is timed to the port's output budget.

@@ -547,8 +547,10 @@ The threshold voltage recovery floor is 4% of the period, 32 ps at 800 ps. Bound
 and ``test_mode`` pins and on the crossings are one core period, 800 ps.
 
 ``rst_n`` (core) and ``apb_presetn`` (APB) are active low and asynchronous at the pin. Each is
-taken through a two-flop ``reset_sync`` into a synchronous reset of its domain. ``test_mode``
-bypasses both synchronizers. Every other register resets synchronously, because ASAP7 has no scan
+taken through a two-flop ``reset_sync`` into a synchronous reset of its domain. ``rst_n`` has a
+second synchronizer on ``apb_pclk``, which resets the APB side's half of the status snapshot
+handshake together with the core's half, so that no request or clear outlives a core reset.
+``test_mode`` bypasses the synchronizers. Every other register resets synchronously, because ASAP7 has no scan
 flop with an asynchronous reset, and data registers have no reset.
 
 A core reset alone flushes the pipeline, the banks, the operand queues and the skid buffers, drops
@@ -562,7 +564,11 @@ An APB reset alone returns ``CONFIG`` to its default and leaves the core running
 ``STATUS.pending`` then shows. ``PREADY`` is low while the APB side is in reset.
 
 No port accepts a transfer while the logic behind it is in reset or not yet configured:
-``loc_in_ready`` and ``par_dn_ready`` are low, no credit is granted and both link levels are low.
+``loc_in_ready`` and ``par_dn_ready`` are low and no credit is granted. These outputs and
+``PREADY`` are registers gated by the second flop of their domain's synchronizer, which the pin
+sets at once in either mode, so they are low at every edge from the moment the pin falls. The
+link levels are plain registers. They fall at the first rising edge of ``clk`` in the reset and
+stay low while the core is in reset or not configured.
 
 Floorplan
 ---------

@@ -3,7 +3,8 @@ module reset_sync (
   input  logic clk,
   input  logic reset_n_pin,
   input  logic test_mode,
-  output logic reset
+  output logic reset,
+  output logic synchronized
 );
 
   logic stage1;
@@ -21,5 +22,9 @@ module reset_sync (
 
   // In test mode the reset follows the pin, so scan controls it directly.
   assign reset = test_mode ? ~reset_n_pin : stage2;
+
+  // The pin sets the synchronizer at once in either mode, so its output covers the domain's
+  // reset in both and closes the port handshakes without the test bypass on their paths.
+  assign synchronized = stage2;
 
 endmodule

@@ -66,7 +66,9 @@ module scrubbird (
   localparam int OCCUPANCY_WIDTH = $clog2(SKID_DEPTH + 1);
 
   logic                       core_reset;
+  logic                       core_reset_synchronized;
   logic                       apb_reset;
+  logic                       apb_reset_synchronized;
   logic                       core_reset_apb;
 
   logic                       local_ready;
@@ -134,36 +136,39 @@ module scrubbird (
   // resets
   reset_sync u_core_reset (
     .clk         (clk),
-    .reset_n_pin (rst_n),
-    .test_mode   (test_mode),
-    .reset       (core_reset)
+    .reset_n_pin  (rst_n),
+    .test_mode    (test_mode),
+    .reset        (core_reset),
+    .synchronized (core_reset_synchronized)
   );
 
   reset_sync u_apb_reset (
     .clk         (apb_pclk),
-    .reset_n_pin (apb_presetn),
-    .test_mode   (test_mode),
-    .reset       (apb_reset)
+    .reset_n_pin  (apb_presetn),
+    .test_mode    (test_mode),
+    .reset        (apb_reset),
+    .synchronized (apb_reset_synchronized)
   );
 
   // The APB side's half of the status handshake is reset with the core. A synchronizer of its
   // own catches even a core reset shorter than an APB cycle.
   reset_sync u_core_reset_apb (
     .clk         (apb_pclk),
-    .reset_n_pin (rst_n),
-    .test_mode   (test_mode),
-    .reset       (core_reset_apb)
+    .reset_n_pin  (rst_n),
+    .test_mode    (test_mode),
+    .reset        (core_reset_apb),
+    .synchronized ()
   );
 
   // port handshakes in reset
   // A reset asserts at once, but the registers behind these outputs clear only at the next
-  // edge. Each output is closed by its domain's reset itself, so that no transfer completes and
-  // no credit is granted at an edge at which the logic behind the port is in reset.
-  assign loc_in_ready = local_ready & ~core_reset;
-  assign par_dn_ready = parent_ready & ~core_reset;
-  assign cha_up_credit = credit_a & ~core_reset;
-  assign chb_up_credit = credit_b & ~core_reset;
-  assign apb_pready = apb_ready & ~apb_reset;
+  // edge. Each output is closed by its domain's reset synchronizer, so that no transfer
+  // completes and no credit is granted at an edge at which the logic behind the port is in reset.
+  assign loc_in_ready = local_ready & ~core_reset_synchronized;
+  assign par_dn_ready = parent_ready & ~core_reset_synchronized;
+  assign cha_up_credit = credit_a & ~core_reset_synchronized;
+  assign chb_up_credit = credit_b & ~core_reset_synchronized;
+  assign apb_pready = apb_ready & ~apb_reset_synchronized;
 
   // fronthaul
   fronthaul_crossing u_fronthaul (
