@@ -79,7 +79,8 @@
       "+test=staggered",
       "+test=batch32",
       "+test=skid_phases",
-      "+test=refused"
+      "+test=refused",
+      "+test=resets"
     ]
   },
   "spec": "doc/spec.rst",

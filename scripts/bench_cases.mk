@@ -6,10 +6,11 @@
 BENCH_CASES_DIR ?= $(CHECKS_DIR)/bench_cases
 bench_case_dir = $(abspath $(BENCH_CASES_DIR))/$(1)
 
-.PHONY: bench-cases bench-cases-bad check-refused check-refused-bad check-batch32 check-batch32-bad
+.PHONY: bench-cases bench-cases-bad check-refused check-refused-bad check-batch32 check-batch32-bad check-resets \
+  check-resets-bad
 
-bench-cases: check-refused check-batch32
-bench-cases-bad: check-refused-bad check-batch32-bad
+bench-cases: check-refused check-batch32 check-resets
+bench-cases-bad: check-refused-bad check-batch32-bad check-resets-bad
 checks-bad: bench-cases-bad
 
 # $(call bench_copy,NAME,PATCH): a fresh copy, with the patch applied when one is given
@@ -54,3 +55,27 @@ check-batch32:
 check-batch32-bad: check-batch32
 	@$(call bench_copy,release_remaining_one_short,tests/cases/release_remaining_one_short.patch)
 	@$(call bench_catch,release_remaining_one_short,batch32,queue full with one slot unread: child 0 sent [0-9]* flits and got 6 credits)
+
+# Port handshakes in a reset, and STATUS clears that meet a core reset. Each bad copy undoes one
+# part of the RTL that closes a port from the reset pin's fall or resets the status handshake.
+check-resets:
+	@$(call bench_copy,resets_clean,)
+	@$(call bench_pass,resets_clean,reset_ports)
+	@$(call bench_pass,resets_clean,apb_reset_ports)
+	@$(call bench_pass,resets_clean,status_reset)
+
+check-resets-bad: check-resets
+	@$(call bench_copy,reset_gate_local_ready,tests/cases/reset_gate_local_ready.patch)
+	@$(call bench_catch,reset_gate_local_ready,reset_ports,reset_ports: trial [0-9]* [^:]*: loc_in_ready 1 par_dn_ready 0 cha_up_credit 0 chb_up_credit 0 at rising edge 1 of clk)
+	@$(call bench_copy,reset_gate_parent_ready,tests/cases/reset_gate_parent_ready.patch)
+	@$(call bench_catch,reset_gate_parent_ready,reset_ports,reset_ports: trial [0-9]* [^:]*: loc_in_ready 0 par_dn_ready 1 cha_up_credit 0 chb_up_credit 0 at rising edge 1 of clk)
+	@$(call bench_copy,reset_gate_credit_a,tests/cases/reset_gate_credit_a.patch)
+	@$(call bench_catch,reset_gate_credit_a,reset_ports,reset_ports: trial [0-9]* [^:]*: loc_in_ready 0 par_dn_ready 0 cha_up_credit 1 chb_up_credit 0 at rising edge 1 of clk)
+	@$(call bench_copy,reset_gate_credit_b,tests/cases/reset_gate_credit_b.patch)
+	@$(call bench_catch,reset_gate_credit_b,reset_ports,reset_ports: trial [0-9]* [^:]*: loc_in_ready 0 par_dn_ready 0 cha_up_credit 0 chb_up_credit 1 at rising edge 1 of clk)
+	@$(call bench_copy,reset_gate_apb_ready,tests/cases/reset_gate_apb_ready.patch)
+	@$(call bench_catch,reset_gate_apb_ready,apb_reset_ports,apb_reset_ports: trial [0-9]* [^:]*: apb_pready 1 at rising edge 1 of apb_pclk after apb_presetn fell)
+	@$(call bench_copy,status_handshake_core_reset,tests/cases/status_handshake_core_reset.patch)
+	@$(call bench_catch,status_handshake_core_reset,status_reset,status_reset: mismatch trial 0 with rst_n rising [0-9.]* ns after the STATUS write: MISMATCH_COUNT [0-9]* where 200 were expected)
+	@$(call bench_copy,status_armed_guard,tests/cases/status_armed_guard.patch)
+	@$(call bench_catch,status_armed_guard,status_reset,status_reset: pulse trial [0-9]* with rst_n low for [0-9.]* ns from [0-9.]* ns after the STATUS write: DROP_COUNT 0x[0-9a-f]* where 0x[0-9a-f]* was expected)
