@@ -56,13 +56,15 @@ check-batch32-bad: check-batch32
 	@$(call bench_copy,release_remaining_one_short,tests/cases/release_remaining_one_short.patch)
 	@$(call bench_catch,release_remaining_one_short,batch32,queue full with one slot unread: child 0 sent [0-9]* flits and got 6 credits)
 
-# Port handshakes in a reset, and STATUS clears that meet a core reset. Each bad copy undoes one
-# part of the RTL that closes a port from the reset pin's fall or resets the status handshake.
+# Port handshakes in a reset, STATUS clears that meet a core reset, and both resets with test_mode
+# high. Each bad copy undoes one part of the RTL that closes a port from the reset pin's fall, or
+# resets the status handshake and releases it with the pin.
 check-resets:
 	@$(call bench_copy,resets_clean,)
 	@$(call bench_pass,resets_clean,reset_ports)
 	@$(call bench_pass,resets_clean,apb_reset_ports)
 	@$(call bench_pass,resets_clean,status_reset)
+	@$(call bench_pass,resets_clean,test_mode_resets)
 
 check-resets-bad: check-resets
 	@$(call bench_copy,reset_gate_local_ready,tests/cases/reset_gate_local_ready.patch)
@@ -79,3 +81,5 @@ check-resets-bad: check-resets
 	@$(call bench_catch,status_handshake_core_reset,status_reset,status_reset: mismatch trial 0 with rst_n rising [0-9.]* ns after the STATUS write: MISMATCH_COUNT [0-9]* where 200 were expected)
 	@$(call bench_copy,status_armed_guard,tests/cases/status_armed_guard.patch)
 	@$(call bench_catch,status_armed_guard,status_reset,status_reset: pulse trial [0-9]* with rst_n low for [0-9.]* ns from [0-9.]* ns after the STATUS write: DROP_COUNT 0x[0-9a-f]* where 0x[0-9a-f]* was expected)
+	@$(call bench_copy,reset_bypass_status_held,tests/cases/reset_bypass_status_held.patch)
+	@$(call bench_catch,reset_bypass_status_held,test_mode_resets,test_mode_resets: after the core reset: MISMATCH_COUNT: read 0x[0-9a-f]* from 0x010)
