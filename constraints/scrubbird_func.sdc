@@ -85,8 +85,8 @@ set_input_delay 0 {*}$apb_reference [get_ports apb_presetn]
 # The reset pins reach the reset synchronizers, which retime their release, within one core
 # period. Through the synchronizers' set pins each also closes its domain's port handshakes, and
 # those paths keep the ports' budgets.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n apb_presetn}] \
-  -to [concat [all_registers -data_pins] [all_registers -async_pins]]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n apb_presetn}] -to [all_registers -data_pins]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n apb_presetn}] -to [all_registers -async_pins]
 # The reset pins have no phase relation to either clock.
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]
 if {[info exists ::env(SDC_TEST_PINS_FREE)]} {

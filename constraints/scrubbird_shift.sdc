@@ -69,8 +69,8 @@ set_input_delay 0 {*}$apb_reference [get_ports apb_presetn]
 # The reset pins reach the reset synchronizers and, through the test bypass, every
 # synchronous reset; they change only while the clocks are stopped. Their paths through the
 # synchronizers' set pins to the port gates keep the ports' budgets.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n apb_presetn}] \
-  -to [concat [all_registers -data_pins] [all_registers -async_pins]]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n apb_presetn}] -to [all_registers -data_pins]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n apb_presetn}] -to [all_registers -async_pins]
 # The reset pins have no phase relation to either clock.
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]
 # test_mode is static in every test and only steers the reset bypass.

@@ -176,7 +176,7 @@ from the review of release 2.0's plan.
        even uncut (15 ps at SS from release 1.0 to 1.1).
      - high
      - The mean arrivals of ``clk`` and ``apb_pclk`` stay within 5 ps of release 1.2's, measured
-       by the skew script on sign-off's parasitics, and a delay cell at the clock root sets them.
+       by the skew script on sign-off's parasitics, and a delay cell at the clock root can set them.
        The input port registers' clock path is only reported.
      - ``make clock-mean`` and ``make clock-mean-bad``
    * - F2

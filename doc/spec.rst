@@ -673,14 +673,15 @@ The gates of the stage pairs (the fronthaul's first and second stages of each ha
 tree net, so that launch and capture part only below the gates. Release 1.3 also paired the
 local stage's gate with the reduction's operand gate. At 800 ps the operand branch below that
 shared net ended late, with operand registers up to 49.6 ps after the mean arrival, so the
-1.25 GHz grade leaves the two gates to the tree builder (``runs/route_13.rst``). A delay cell
-between the clock pin and the root buffer (``CLOCK_ROOT_DELAY_CELL``) keeps the mean arrival of
-``clk`` where the die's neighbours are balanced to it, 294 ps at SS and 178 ps at FF, within 5 ps.
-A new tree does not keep it by itself: the first tree of release 1.3 came out 13 ps early at SS
-(``runs/route_06_07.rst``), and the grade's first trees came out 19 to 45 ps late, one buffer
-level deeper. The grade's tree builds its sink clusters at most 40 um across, which gives the
-earliest and tightest tree of the trials in ``route_13`` and, with the delay cell, a mean within
-1 ps of the die's figure on the flow's extraction.
+1.25 GHz grade leaves the two gates to the tree builder (``runs/route_13.rst``). The mean arrival
+of ``clk`` must stay where the die's neighbours are balanced to it, 294 ps at SS and 178 ps at FF,
+within 5 ps, and a new tree does not keep it by itself: the first tree of release 1.3 came out
+13 ps early at SS (``runs/route_06_07.rst``), and the grade's first trees came out 19 to 45 ps
+late, one buffer level deeper. The grade's tree builds its sink clusters at most 40 um across,
+which gives the earliest and tightest tree of the trials in ``route_13``. A delay cell between
+the clock pin and the root buffer (``CLOCK_ROOT_DELAY_CELL``) can move every sink by its delay.
+The grade's layout has none, since a ``BUFx6f`` there put the mean 12.7 ps late at SS
+(``runs/route_14_15.rst``).
 
 Hold margins and repair
 -----------------------

@@ -73,7 +73,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # mean against sign-off's 40 ps (signoff_09), and the pair cost 913 hold buffers (route_13).
 export CLOCK_STAGE_PAIRS ?= u_fronthaul.g_half[0].u_first_gate,u_fronthaul.g_half[0].u_second_gate \
   u_fronthaul.g_half[1].u_first_gate,u_fronthaul.g_half[1].u_second_gate
-export CLOCK_ROOT_DELAY_CELL ?= BUFx6f_ASAP7_75t_L
+# A delay cell between the clock port and the root buffer moves the mean arrival by its delay.
+# The grade's tree needs none: with a BUFx6f there, route_14 and route_15 came out 12.7 ps late at
+# SS against the die's figure (route_15's sign-off parasitics), and without it 1.4 ps late on the
+# flow's extraction.
+export CLOCK_ROOT_DELAY_CELL ?=
 
 # Timing repair, at the slow and the fast corner
 # Hold margins by class (hold_margins.tcl): internal paths, input ports, and the fronthaul and

@@ -229,7 +229,7 @@ proc new_recorder {} {
                    set_input_delay set_output_delay set_max_delay set_false_path} {
     interp alias recorder $command {} record $command
   }
-  foreach command {get_ports get_pins get_clocks get_lib_cells all_inputs all_outputs} {
+  foreach command {get_ports get_pins get_clocks get_lib_cells all_inputs all_outputs all_registers} {
     interp alias recorder $command {} object_query $command
   }
   interp alias recorder at_mean_arrival {} reference
