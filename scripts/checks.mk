@@ -330,7 +330,7 @@ HOLD_NETLIST ?= $(CHECK_NETLIST)
 hold-classes:
 	test -s "$(HOLD_NETLIST)" || { echo "hold-classes: missing netlist $(HOLD_NETLIST)"; exit 1; }
 	mkdir -p build/checks
-	$(PYTHON) scripts/hold_classes.py --limit $(HOLD_BUFFER_LIMIT) $(HOLD_NETLIST) | tee build/checks/hold_classes.txt
+	set -o pipefail; $(PYTHON) scripts/hold_classes.py --limit $(HOLD_BUFFER_LIMIT) $(HOLD_NETLIST) | tee build/checks/hold_classes.txt
 hold-classes-bad:
 	test -s "$(HOLD_NETLIST)" || { echo "hold-classes-bad: missing netlist $(HOLD_NETLIST)"; exit 1; }
 	! $(PYTHON) scripts/hold_classes.py --limit 1000 $(HOLD_NETLIST) > build/checks/hold_classes_bad.txt
