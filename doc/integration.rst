@@ -3,18 +3,75 @@ Integration notes
 
 ``scrubbird`` is the tree all-reduce engine of one baseband die: a flat ASAP7 macro of 257.472 x
 160.92 um with four ``fakeram7_64x256`` SRAMs, a core clock and an APB register block on a clock
-of its own. These notes describe release 2.0, the 1.25 GHz grade (core clock 800 ps), for the die
-integrator and for the software that configures the tree, and what changed from release 1.3,
-the 1.125 GHz part (889 ps). The ports and registers are specified in :doc:`interface`, and the
-architecture in :doc:`spec`.
+of its own. These notes describe the block as main builds it, the 1.25 GHz grade (core clock
+800 ps), for the die integrator and for the software that configures the tree, and what changed
+from release 2.0 and from release 1.3, the 1.125 GHz part (889 ps). The ports and registers are
+specified in :doc:`interface`, and the architecture in :doc:`spec`.
 
-Release 2.0 is a new full layout of release 1.3's RTL, with one change (the configuration load
-waits for the APB reset to end, :doc:`interface`), in release 1.2's footprint, made from the RTL
-by ``make flow-final`` (layout run ``route_13``, ``runs/route_13.rst``). The whole sign-off run
-``signoff_11`` judged it (SIGNOFF PASS, ``runs/signoff_10_11.rst``), and the release run
-``release_2_0``, a clean ``make signoff SIGNOFF_FLAGS=--release`` of the release commit, builds
-it again. Where a section below gives release 1.3's figures, it says so. Each figure names the
-run or file that it comes from.
+Main's layout is ``route_16`` (``runs/route_14_16.rst``), made from the RTL by ``make
+flow-final`` in release 1.2's footprint, and the whole sign-off run ``signoff_15`` judged it
+(SIGNOFF PASS). Release 2.0 (commit ``cd568e3``, release run ``release_2_0``) is the latest
+release. Where a section below gives the figures of release 2.0 or 1.3, it says so. Each figure
+names the run or file that it comes from.
+
+Changes after release 2.0
+-------------------------
+
+Main closes the port handshakes at once when a reset pin falls and resets the status snapshot
+handshake on both sides with the core (:doc:`interface`, Resets and Registers). The die takes
+main's layout in release 2.0's place as it took release 2.0: the outline, the pins and their
+order, the abstract, the mean clock arrivals and the block's share of the IR budget stay, and
+every mask, the netlist, the SPEF and the timing models are new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View or item
+     - Main against release 2.0
+     - Shown by
+   * - ``loc_in_ready``, ``par_dn_ready``, ``cha_up_credit``, ``chb_up_credit``, ``apb_pready``
+     - each its register gated by the second flop of its domain's reset synchronizer, so low at
+       every edge from the fall of the pin (the register alone)
+     - :doc:`interface`, bench run ``test=resets``
+   * - STATUS clears and snapshots at a core reset
+     - a core reset resets both halves of the handshake, and a clear that meets it acts at most
+       once (the APB half kept its request and clears)
+     - :doc:`interface`, bench run ``test=resets``
+   * - SDC
+     - the reset pins' one-period bound ends at the registers' data and set pins, so that a path
+       through a port gate keeps the port's budget (every path from the pins)
+     - ``constraints/``, ``make views`` (hand-off SDC)
+   * - Timing models
+     - the five outputs have arcs from the synchronizers' flops, within the port budgets
+     - ``make views``
+   * - Clock tree
+     - no delay cell at the clock root (a ``BUFx6f``)
+     - :doc:`spec`, Clock tree and scan
+   * - Mean clock arrival of ``clk`` at SS and FF
+     - 296.2 and 180.2 ps (295.6 and 178.3 ps; the die's figure 293.9 and 177.6 ps)
+     - ``make clock-mean`` on ``signoff_15``'s parasitics, within 5 ps of release 1.2's
+   * - Mean clock arrival of ``apb_pclk`` at SS and FF
+     - 92.9 and 51.3 ps (89.9 and 49.8 ps; the die's figure 90.8 and 51.4 ps)
+     - ``make clock-mean``
+   * - Outline, ports, pin shapes, pin order and LEF abstract
+     - unchanged
+     - sign-off ``frozen``, ``make lef-check``
+   * - Setup at SS, hold at FF and SS
+     - +32.0 ps (func) and +35.9 ps (shift); hold +9.7 ps at FF and +25.3 ps at SS (+31.6,
+       +34.8, +9.4 and +30.6 ps)
+     - sign-off ``slack`` in ``signoff_15``
+   * - Static IR drop, ``VDD`` and ``VSS``
+     - 0.97% and 0.96% (0.99% and 0.87%), within the block's share of 1.13% and 0.96%
+     - sign-off ``ir`` in ``signoff_15``
+   * - Workload power at TT
+     - 69.45 mW (69.3 mW); leakage 0.54 mW
+     - sign-off ``power`` in ``signoff_15``
+   * - Hold buffers
+     - 5,653 (5,132), over the target of 5,500
+     - ``make hold-classes``
+   * - Threshold voltages
+     - 5,286 LVT and 51,926 RVT cells, no SLVT (5,562 LVT, 51,240 RVT)
+     - the final DEF's cells; ``make check-targets`` for SLVT
 
 Changes in release 2.0
 ----------------------
@@ -136,7 +193,7 @@ stay as they were. Every mask is new, since every cell is placed again.
      - ``make views``, ``make views-check``
 
 The die's neighbours are balanced to the block's mean clock arrival, so a new tree must land
-where the old one did. The flow does that with a delay cell between the clock pin and the root
+where the old one did. Release 1.3's flow does that with a delay cell between the clock pin and the root
 buffer (:doc:`spec`, Clock tree and scan). The new tree also has fewer hold buffers, because the
 scan chains now keep each clock gate's flops together and the hold margins follow what routing
 took from each class of path. Worst hold is +9.6 ps at FF and +26.3 ps at SS in both modes
@@ -422,14 +479,20 @@ budgets in ``func`` are:
      - 4 ns
 
 In ``shift`` every port has 4 ns. ``rst_n``, ``apb_presetn`` and ``test_mode`` have no budget.
-Their paths are bounded by one core period (800 ps) with ``set_max_delay -ignore_clock_latency``
-instead.
+Their paths to registers are bounded by one core period (800 ps) with ``set_max_delay
+-ignore_clock_latency`` instead. A reset pin's path through a synchronizer's set pin to a port
+gate keeps the port's own budget.
 
 Reference registers
 ~~~~~~~~~~~~~~~~~~~
 
 Sign-off finds the mean anew at each corner and counts the port budgets from the register nearest
-it. In release 2.0 (``make views`` on ``signoff_11``'s parasitics) the hand-off SDC names
+it. On main's layout (``make views`` on ``signoff_15``'s parasitics) the hand-off SDC names
+``u_child_a.u_queue.g_entry[2].payload[91]$_DFF_P_/CLK`` for ``clk`` (0.029 ps before the mean of
+296.241 ps at SS, 0.002 ps after the mean of 180.238 ps at FF; its early and late arrivals lie
+within 0.18 ps of sign-off's references) and ``u_apb.child_a_enable$_DFFE_PP_/CLK`` for
+``apb_pclk`` (0.008 ps after the mean of 92.901 ps, 0.036 ps before that of 51.305 ps). In
+release 2.0 (``make views`` on ``signoff_11``'s parasitics) the hand-off SDC names
 ``u_broadcast.u_skid_a.g_entry[2].stored[55]$_DFF_P_/CLK`` for ``clk`` (0.003 ps after the
 mean of 295.664 ps at SS, 0.205 ps before the mean of 178.246 ps at FF; its early and late
 arrivals lie within 1.50 ps of sign-off's references) and
@@ -677,6 +740,12 @@ that started a batch without a credit.
 Power and IR drop
 -----------------
 
+Main's power, from ``signoff_15`` over the workload at 800 ps (468.0 to 1,696.8 ns), is 69.45 mW:
+7.75 mW in the clock network, 19.35 mW in the sequential cells, 15.84 mW in the combinational
+cells and 26.51 mW in the SRAMs (an estimate), with 0.54 mW of leakage at TT. Its static drop is
+0.97% (6.80 mV) on VDD, at child B's bank 0, and 0.96% (6.69 mV) on VSS, at ``_54158_`` beside
+child A's banks (x = 37.9 um, y = 79.9 um), within the block's share of 1.13% and 0.96%.
+
 Release 2.0's power, from ``signoff_11`` over the same workload at 800 ps (468.0 to 1,696.8 ns),
 is 69.3 mW: 7.4 mW in the clock network, 19.3 mW in the sequential cells, 16.1 mW in the
 combinational cells and 26.5 mW in the SRAMs (an estimate, from the SRAM's typical Liberty), with
@@ -744,6 +813,11 @@ Read-back of the views
 ``make views-check`` reads the views as an integrator would, and ``make views-check-bad`` shows
 its pin check failing on a damaged copy of the pin order file. A part that cannot run (a missing
 file, an unread line, an empty report) fails.
+
+On main's views (``make views`` on ``signoff_15``'s parasitics) the read-back passed: setup at SS
+read +32.13 ps in ``func`` and +36.02 ps in ``shift`` against sign-off's +31.99 and +35.88 ps,
+hold at FF 9.49 ps against 9.66 ps and at SS equal (+25.26 ps), the Liberty models against flat
+timing, and the pin views equal on 3,411 pins.
 
 On release 2.0's views (``make views`` on ``signoff_11``'s parasitics) the read-back passed:
 setup at SS read +30.14 ps in ``func`` and +33.28 ps in ``shift`` against sign-off's +31.64 and

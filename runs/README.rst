@@ -37,7 +37,11 @@ layout. That patch changes no cell, so its area is release 1.1's. For release 1.
 by ``signoff_06`` on ``route_07``, by ``signoff_07`` on ``route_08``, which adds the bank
 straps, and by ``signoff_08`` on ``route_09``, release 1.3's layout. The 1.25 GHz grade's rows
 (``scrubbird_1g25``) were written by ``signoff_09`` on ``route_11`` and renewed by ``signoff_10``
-and ``signoff_11`` on ``route_13``, release 2.0's layout.
+and ``signoff_11`` on ``route_13``, release 2.0's layout, and by ``signoff_15`` on ``route_16``,
+main's layout with the reset mends (`route_14_16 <route_14_16.rst>`_). ``signoff_12`` and
+``signoff_13`` were stopped, and ``signoff_14``'s rows were not kept. The area in
+``signoff_15``'s row is the cells and taps that sign-off's utilization gives; the other new rows'
+areas were not read.
 
 .. list-table::
    :header-rows: 1
@@ -330,3 +334,59 @@ and ``signoff_11`` on ``route_13``, release 2.0's layout.
      - 13 edges, free tracks
      - 0
      - 11,998
+   * - `route_14 <route_14_16.rst>`_
+     - routed, the ports gated by the domain's reset (``40f00e4``); a partial sign-off run (slack, electrical, clocks) passed
+     - +30.2
+     - 0
+     - +8.9 (FF)
+     - not read
+     - not read
+     - not read
+   * - `signoff_12 <route_14_16.rst>`_
+     - routed (``route_14``), whole sign-off run at ``9fb2742``, stopped after crossings FAILED (the reset pins reached every register through a redundant mux term)
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+   * - `route_15 <route_14_16.rst>`_
+     - routed, the ports gated by the synchronizers' second flops (``b819312``), flow's worst setup
+     - +21.7
+     - 0
+     - not read
+     - not read
+     - not read
+     - not read
+   * - `signoff_13 <route_14_16.rst>`_
+     - routed (``route_15``), whole sign-off run at ``75a89ee``, stopped after 16 checks passed (the bench changed while it ran)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - `signoff_14 <route_14_16.rst>`_
+     - routed (``route_15``), whole sign-off run at ``51b0d92``, SIGNOFF PASS; mean arrival of ``clk`` 12.7 ps late, rows not kept
+     - +29.4
+     - 0
+     - +8.9 (FF)
+     - not read
+     - 0
+     - not read
+   * - `route_16 <route_14_16.rst>`_
+     - routed, ``route_15`` without the clock root delay cell (``13e2c11``), flow's worst setup
+     - +26.6
+     - 0
+     - not read
+     - 24 edges, free tracks
+     - 0
+     - not read
+   * - `signoff_15 <route_14_16.rst>`_
+     - routed (``route_16``), whole sign-off run with ``--record`` at ``13e2c11``, SIGNOFF PASS; hold buffers 5,653 against 5,500
+     - +32.0
+     - 0
+     - +9.7 (FF)
+     - 24 edges, free tracks
+     - 0
+     - 12,054
