@@ -688,10 +688,12 @@ Hold margins and repair
 
 Timing repair asks each class of hold path for what routing took from it in release 1.1
 (``runs/hold_01.rst``), plus the floor of 6.8 ps that sign-off must keep, rather than one
-margin for all. Internal paths are repaired to 9 ps, since scan and stage paths lost at most
-9.1 ps to routing. Input ports get 12 ps, and after global routing the fronthaul and core scan
-inputs get 15 ps, because their losses reached 19.5 ps. The flow gives them a minimum input delay
-below the budget's 0 for that, which only the flow sees.
+margin for all. Scan and stage paths lost at most 9.1 ps to routing, and input ports up to
+19.5 ps. Internal paths are repaired to 8 ps, input ports to 11 ps, and after global routing the
+fronthaul and core scan inputs to 13 ps, a little under those losses, because the routed repair
+below holds every endpoint to its floor and needs fewer cells for the rest than the repair ahead
+of routing. The flow gives the ports a minimum input delay below the budget's 0 for that, which
+only the flow sees.
 
 A hold repair stage then runs on the routed layout, ahead of the filler cells. It extracts the
 wires, reads the constraints again so that the port budgets count from the routed tree's mean,

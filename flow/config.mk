@@ -83,9 +83,12 @@ export CLOCK_ROOT_DELAY_CELL ?=
 # Hold margins by class (hold_margins.tcl): internal paths, input ports, and the fronthaul and
 # core scan inputs after global routing. The routed layout is then repaired to the floor that
 # sign-off must show, 6.8 ps, with 1.2 ps for the difference between the two extractions.
-export HOLD_SLACK_MARGIN      ?= 9
-export PORT_HOLD_MARGIN       ?= 12
-export HELD_INPUT_HOLD_MARGIN ?= 15
+# The margins ahead of routing may lie under what routing takes, because the routed repair holds
+# every endpoint to its floor with one sized cell: on route_16's netlist 8, 11 and 13 ps gave
+# 5,461 hold buffers against 5,653 at 9, 12 and 15 ps, with 18 cells in the routed repair.
+export HOLD_SLACK_MARGIN      ?= 8
+export PORT_HOLD_MARGIN       ?= 11
+export HELD_INPUT_HOLD_MARGIN ?= 13
 export HOLD_ECO_MARGIN        ?= 8
 export HOLD_ECO_PORT_MARGIN   ?= 12
 
