@@ -32,16 +32,16 @@ scrubbird_1g25,bench_steady_end_ns,1696.81
 scrubbird_1g25,bench_steady_start_ns,468.01
 scrubbird_1g25,bench_sustained_flits_per_cycle,1
 scrubbird_1g25,bench_uplink_latency_cycles,4
-scrubbird_1g25,cell_area_um2,11950.4
+scrubbird_1g25,cell_area_um2,11948.1
 scrubbird_1g25,core_area_um2,39643.6
 scrubbird_1g25,die_area_um2,41432.4
 scrubbird_1g25,excepted_endpoints,2378
 scrubbird_1g25,exceptions,19
-scrubbird_1g25,hold_slack_ns,0.009665
+scrubbird_1g25,hold_slack_ns,0.007261
 scrubbird_1g25,max_delays_ns,0.8
 scrubbird_1g25,period_ns,0.8
-scrubbird_1g25,power_mw,69.4527
-scrubbird_1g25,setup_slack_ns,0.031991
+scrubbird_1g25,power_mw,69.516
+scrubbird_1g25,setup_slack_ns,0.029461
 scrubbird_1g25,synth_cells,41952
 scrubbird_1g25,timed_endpoints,97820
-scrubbird_1g25,wire_length_um,740510
+scrubbird_1g25,wire_length_um,741028
