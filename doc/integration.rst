@@ -8,8 +8,8 @@ of its own. These notes describe the block as main builds it, the 1.25 GHz grade
 from release 2.0 and from release 1.3, the 1.125 GHz part (889 ps). The ports and registers are
 specified in :doc:`interface`, and the architecture in :doc:`spec`.
 
-Main's layout is ``route_16`` (``runs/route_14_16.rst``), made from the RTL by ``make
-flow-final`` in release 1.2's footprint, and the whole sign-off run ``signoff_15`` judged it
+Main's layout is ``route_17`` (``runs/route_14_17.rst``), made from the RTL by ``make
+flow-final`` in release 1.2's footprint, and the whole sign-off run ``signoff_16`` judged it
 (SIGNOFF PASS). Release 2.0 (commit ``cd568e3``, release run ``release_2_0``) is the latest
 release. Where a section below gives the figures of release 2.0 or 1.3, it says so. Each figure
 names the run or file that it comes from.
@@ -48,29 +48,29 @@ every mask, the netlist, the SPEF and the timing models are new.
      - no delay cell at the clock root (a ``BUFx6f``)
      - :doc:`spec`, Clock tree and scan
    * - Mean clock arrival of ``clk`` at SS and FF
-     - 296.2 and 180.2 ps (295.6 and 178.3 ps; the die's figure 293.9 and 177.6 ps)
-     - ``make clock-mean`` on ``signoff_15``'s parasitics, within 5 ps of release 1.2's
+     - 296.6 and 180.6 ps (295.6 and 178.3 ps; the die's figure 293.9 and 177.6 ps)
+     - ``make clock-mean`` on ``signoff_16``'s parasitics, within 5 ps of release 1.2's
    * - Mean clock arrival of ``apb_pclk`` at SS and FF
-     - 92.9 and 51.3 ps (89.9 and 49.8 ps; the die's figure 90.8 and 51.4 ps)
+     - 93.9 and 51.7 ps (89.9 and 49.8 ps; the die's figure 90.8 and 51.4 ps)
      - ``make clock-mean``
    * - Outline, ports, pin shapes, pin order and LEF abstract
      - unchanged
      - sign-off ``frozen``, ``make lef-check``
    * - Setup at SS, hold at FF and SS
-     - +32.0 ps (func) and +35.9 ps (shift); hold +9.7 ps at FF and +25.3 ps at SS (+31.6,
+     - +29.5 ps (func) and +39.1 ps (shift); hold +7.3 ps at FF and +24.0 ps at SS (+31.6,
        +34.8, +9.4 and +30.6 ps)
-     - sign-off ``slack`` in ``signoff_15``
+     - sign-off ``slack`` in ``signoff_16``
    * - Static IR drop, ``VDD`` and ``VSS``
-     - 0.97% and 0.96% (0.99% and 0.87%), within the block's share of 1.13% and 0.96%
-     - sign-off ``ir`` in ``signoff_15``
+     - 0.97% and 0.95% (0.99% and 0.87%), within the block's share of 1.13% and 0.96%
+     - sign-off ``ir`` in ``signoff_16``
    * - Workload power at TT
-     - 69.45 mW (69.3 mW); leakage 0.54 mW
-     - sign-off ``power`` in ``signoff_15``
+     - 69.52 mW (69.3 mW); leakage 0.54 mW
+     - sign-off ``power`` in ``signoff_16``
    * - Hold buffers
-     - 5,653 (5,132), over the target of 5,500
+     - 5,461 (5,132), within 5,500
      - ``make hold-classes``
    * - Threshold voltages
-     - 5,286 LVT and 51,926 RVT cells, no SLVT (5,562 LVT, 51,240 RVT)
+     - 5,448 LVT and 51,576 RVT cells, no SLVT (5,562 LVT, 51,240 RVT)
      - the final DEF's cells; ``make check-targets`` for SLVT
 
 Changes in release 2.0
@@ -487,11 +487,11 @@ Reference registers
 ~~~~~~~~~~~~~~~~~~~
 
 Sign-off finds the mean anew at each corner and counts the port budgets from the register nearest
-it. On main's layout (``make views`` on ``signoff_15``'s parasitics) the hand-off SDC names
-``u_child_a.u_queue.g_entry[2].payload[91]$_DFF_P_/CLK`` for ``clk`` (0.029 ps before the mean of
-296.241 ps at SS, 0.002 ps after the mean of 180.238 ps at FF; its early and late arrivals lie
-within 0.18 ps of sign-off's references) and ``u_apb.child_a_enable$_DFFE_PP_/CLK`` for
-``apb_pclk`` (0.008 ps after the mean of 92.901 ps, 0.036 ps before that of 51.305 ps). In
+it. On main's layout (``make views`` on ``signoff_16``'s parasitics) the hand-off SDC names
+``u_broadcast.u_skid_det.g_entry[1].stored[191]$_DFF_P_/CLK`` for ``clk`` (0.011 ps after the
+mean of 296.680 ps at SS, 0.170 ps after the mean of 180.592 ps at FF; its early and late
+arrivals lie within 0.82 ps of sign-off's references) and ``u_apb.child_a_enable$_DFFE_PP_/CLK``
+for ``apb_pclk`` (0.009 ps after the mean of 93.891 ps, 0.035 ps before that of 51.692 ps). In
 release 2.0 (``make views`` on ``signoff_11``'s parasitics) the hand-off SDC names
 ``u_broadcast.u_skid_a.g_entry[2].stored[55]$_DFF_P_/CLK`` for ``clk`` (0.003 ps after the
 mean of 295.664 ps at SS, 0.205 ps before the mean of 178.246 ps at FF; its early and late
@@ -740,10 +740,10 @@ that started a batch without a credit.
 Power and IR drop
 -----------------
 
-Main's power, from ``signoff_15`` over the workload at 800 ps (468.0 to 1,696.8 ns), is 69.45 mW:
-7.75 mW in the clock network, 19.35 mW in the sequential cells, 15.84 mW in the combinational
-cells and 26.51 mW in the SRAMs (an estimate), with 0.54 mW of leakage at TT. Its static drop is
-0.97% (6.80 mV) on VDD, at child B's bank 0, and 0.96% (6.69 mV) on VSS, at ``_54158_`` beside
+Main's power, from ``signoff_16`` over the workload at 800 ps (468.0 to 1,696.8 ns), is 69.52 mW:
+7.74 mW in the clock network, 19.43 mW in the sequential cells, 15.82 mW in the combinational
+cells and 26.52 mW in the SRAMs (an estimate), with 0.54 mW of leakage at TT. Its static drop is
+0.97% (6.80 mV) on VDD, at child B's bank 0, and 0.95% (6.67 mV) on VSS, at ``_54158_`` beside
 child A's banks (x = 37.9 um, y = 79.9 um), within the block's share of 1.13% and 0.96%.
 
 Release 2.0's power, from ``signoff_11`` over the same workload at 800 ps (468.0 to 1,696.8 ns),
@@ -814,9 +814,9 @@ Read-back of the views
 its pin check failing on a damaged copy of the pin order file. A part that cannot run (a missing
 file, an unread line, an empty report) fails.
 
-On main's views (``make views`` on ``signoff_15``'s parasitics) the read-back passed: setup at SS
-read +32.13 ps in ``func`` and +36.02 ps in ``shift`` against sign-off's +31.99 and +35.88 ps,
-hold at FF 9.49 ps against 9.66 ps and at SS equal (+25.26 ps), the Liberty models against flat
+On main's views (``make views`` on ``signoff_16``'s parasitics) the read-back passed: setup at SS
+read +30.25 ps in ``func`` and +39.93 ps in ``shift`` against sign-off's +29.46 and +39.14 ps,
+hold equal at FF (+7.26 ps) and SS (+24.00 ps), the Liberty models against flat
 timing, and the pin views equal on 3,411 pins.
 
 On release 2.0's views (``make views`` on ``signoff_11``'s parasitics) the read-back passed:

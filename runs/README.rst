@@ -38,10 +38,10 @@ by ``signoff_06`` on ``route_07``, by ``signoff_07`` on ``route_08``, which adds
 straps, and by ``signoff_08`` on ``route_09``, release 1.3's layout. The 1.25 GHz grade's rows
 (``scrubbird_1g25``) were written by ``signoff_09`` on ``route_11`` and renewed by ``signoff_10``
 and ``signoff_11`` on ``route_13``, release 2.0's layout, and by ``signoff_15`` on ``route_16``,
-main's layout with the reset mends (`route_14_16 <route_14_16.rst>`_). ``signoff_12`` and
-``signoff_13`` were stopped, and ``signoff_14``'s rows were not kept. The area in
-``signoff_15``'s row is the cells and taps that sign-off's utilization gives; the other new rows'
-areas were not read.
+a layout with the reset mends, and by ``signoff_16`` on ``route_17``, main's layout
+(`route_14_17 <route_14_17.rst>`_). ``signoff_12`` and ``signoff_13`` were stopped, and
+``signoff_14``'s rows were not kept. The area in the rows of ``signoff_15`` and ``signoff_16`` is
+the cells and taps that sign-off's utilization gives; the other new rows' areas were not read.
 
 .. list-table::
    :header-rows: 1
@@ -334,7 +334,7 @@ areas were not read.
      - 13 edges, free tracks
      - 0
      - 11,998
-   * - `route_14 <route_14_16.rst>`_
+   * - `route_14 <route_14_17.rst>`_
      - routed, the ports gated by the domain's reset (``40f00e4``); a partial sign-off run (slack, electrical, clocks) passed
      - +30.2
      - 0
@@ -342,7 +342,7 @@ areas were not read.
      - not read
      - not read
      - not read
-   * - `signoff_12 <route_14_16.rst>`_
+   * - `signoff_12 <route_14_17.rst>`_
      - routed (``route_14``), whole sign-off run at ``9fb2742``, stopped after crossings FAILED (the reset pins reached every register through a redundant mux term)
      - not read
      - not read
@@ -350,7 +350,7 @@ areas were not read.
      - not read
      - 0
      - not read
-   * - `route_15 <route_14_16.rst>`_
+   * - `route_15 <route_14_17.rst>`_
      - routed, the ports gated by the synchronizers' second flops (``b819312``), flow's worst setup
      - +21.7
      - 0
@@ -358,7 +358,7 @@ areas were not read.
      - not read
      - not read
      - not read
-   * - `signoff_13 <route_14_16.rst>`_
+   * - `signoff_13 <route_14_17.rst>`_
      - routed (``route_15``), whole sign-off run at ``75a89ee``, stopped after 16 checks passed (the bench changed while it ran)
      - not read
      - not read
@@ -366,7 +366,7 @@ areas were not read.
      - not read
      - not read
      - not read
-   * - `signoff_14 <route_14_16.rst>`_
+   * - `signoff_14 <route_14_17.rst>`_
      - routed (``route_15``), whole sign-off run at ``51b0d92``, SIGNOFF PASS; mean arrival of ``clk`` 12.7 ps late, rows not kept
      - +29.4
      - 0
@@ -374,7 +374,7 @@ areas were not read.
      - not read
      - 0
      - not read
-   * - `route_16 <route_14_16.rst>`_
+   * - `route_16 <route_14_17.rst>`_
      - routed, ``route_15`` without the clock root delay cell (``13e2c11``), flow's worst setup
      - +26.6
      - 0
@@ -382,7 +382,7 @@ areas were not read.
      - 24 edges, free tracks
      - 0
      - not read
-   * - `signoff_15 <route_14_16.rst>`_
+   * - `signoff_15 <route_14_17.rst>`_
      - routed (``route_16``), whole sign-off run with ``--record`` at ``13e2c11``, SIGNOFF PASS; hold buffers 5,653 against 5,500
      - +32.0
      - 0
@@ -390,3 +390,19 @@ areas were not read.
      - 24 edges, free tracks
      - 0
      - 12,054
+   * - `route_17 <route_14_17.rst>`_
+     - routed, ``route_16`` with hold repair margins of 8, 11 and 13 ps ahead of routing (``713f240``), flow's worst setup
+     - +20.4
+     - 0
+     - not read
+     - 17 edges, free tracks
+     - 0
+     - not read
+   * - `signoff_16 <route_14_17.rst>`_
+     - routed (``route_17``), whole sign-off run with ``--record`` at ``713f240``, SIGNOFF PASS, and every step of ``make signoff`` after it passed
+     - +29.5
+     - 0
+     - +7.3 (FF)
+     - 17 edges, free tracks
+     - 0
+     - 12,052

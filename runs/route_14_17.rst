@@ -1,5 +1,5 @@
-route_14 to route_16: the layouts of the reset mends, and sign-off runs signoff_12 to signoff_15
-===============================================================================================
+route_14 to route_17: the layouts of the reset mends, and sign-off runs signoff_12 to signoff_16
+================================================================================================
 
 The RTL now closes ``loc_in_ready``, ``par_dn_ready``, ``cha_up_credit``, ``chb_up_credit`` and
 ``apb_pready`` at once when their reset pin falls, and a core reset resets both halves of the
@@ -158,15 +158,66 @@ DRC judged markers                     0 (89 of 442)         0 (89 of 442)
 The worst VSS point moved from the rail between child B's banks to ``_54158_`` at x = 37.9 um,
 y = 79.9 um, beside child A's banks, with 6.69 mV; the block's share is 0.96%.
 
+route_17 and signoff_16: lower repair margins
+---------------------------------------------
+
+Every class of hold buffers grew against route_13, the input ports most, with the port registers
+within 10.1 ps of the mean. The repair ahead of routing asked 9 ps of internal paths, 12 ps of
+input ports and 15 ps of the fronthaul and core scan inputs, each set from what routing took
+from the class in release 1.1, while the routed repair holds every endpoint to 8 ps (12 ps from
+input ports) anyway, with one sized cell. Trials of route_16's netlist in folders of their own:
+
+===========================================  ============  ============================
+Margins: internal, ports, held inputs (ps)   Hold buffers  Routed repair, first round
+===========================================  ============  ============================
+9, 12, 15 (route_16)                         5,653         14 endpoints, worst +3.24 ps
+9, 10, 15                                    5,674         17 endpoints, worst +0.75 ps
+8, 11, 15                                    5,519         16 endpoints, worst +3.27 ps
+8, 11, 13 (route_17)                         5,461         18 endpoints, worst +4.22 ps
+===========================================  ============  ============================
+
+route_17 takes 8, 11 and 13 ps (``713f240``); the flow run in the working build gave the trial's
+final DEF byte for byte. Its flow worst setup is +20.4 ps and the routed repair left +8.15 ps.
+
+``signoff_16``, ``make signoff SIGNOFF_FLAGS=--record`` at ``713f240`` (final DEF SHA-256
+``98265aa13c76e88a...``), ran to its end in 51 minutes::
+
+    PASS  slack        42 of 42 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  clocks       16 of 16 items passed
+    SIGNOFF PASS scrubbird_1g25: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    lef check: PASS
+    mean of clk at slow: 296.6 ps against 293.9 ps, +2.8 ps, within 5.0 ps
+    mean of clk at fast: 180.6 ps against 177.6 ps, +3.0 ps, within 5.0 ps
+    hold buffers: 5461 against at most 5500: PASS
+    read-back timing: PASS
+    model against flat: PASS
+    pin views: PASS
+
+=====================================  =====================  =====================  =====================
+Figure                                 route_13 (signoff_11)  route_16 (signoff_15)  route_17 (signoff_16)
+=====================================  =====================  =====================  =====================
+Setup at SS, func / shift              +31.6 / +34.8 ps       +32.0 / +35.9 ps       +29.5 / +39.1 ps
+Hold at FF / SS, both modes            +9.4 / +30.6 ps        +9.7 / +25.3 ps        +7.3 / +24.0 ps
+Mean ``clk``, SS / FF                  295.6 / 178.3 ps       296.2 / 180.2 ps       296.6 / 180.6 ps
+Port registers from the mean, at most  13.7 ps                10.1 ps                9.7 ps
+Clock skew of ``clk``                  27.3 ps                20.1 ps                20.8 ps
+Hold buffers                           5,132                  5,653                  5,461
+Placed cells, LVT / RVT                5,562 / 51,240         5,286 / 51,926         5,448 / 51,576
+Cell area, utilization                 11,894.8 um2, 46.0%    11,950.4 um2, 46.1%    11,948.1 um2, 46.1%
+Power at TT                            69.3 mW                69.45 mW               69.52 mW
+Static IR drop, VDD / VSS              0.99% / 0.87%          0.97% / 0.96%          0.97% / 0.95%
+=====================================  =====================  =====================  =====================
+
+Hold at FF is 0.46 ps above the 6.8 ps that the specification asks, against 2.6 ps on route_13:
+the lower margins leave less over the routed repair's floor of 8 ps (8.15 ps on the flow's
+extraction, 7.26 ps at sign-off).
+
 What stays open
 ---------------
 
-The hold buffers are 153 over the target. Every class grew against route_13, the input ports
-most, with the port registers within 10.1 ps of the mean. Two trials of route_16's netlist in
-folders of their own, with lower repair margins, did not bring them under: internal 9 ps and
-ports 10 ps gave 5,674, internal 8 ps and ports 11 ps gave 5,519 (the routed repair held every
-endpoint to its floor in both). The cause of the growth is not found. A pending row for this own check has
-no place: sign-off's lock refuses any pending row outside its locked list, which allows only the
-grade's sign-off items.
-
-DRC ran on sign-off's own 89 windows only; no further seeds were drawn on route_16.
+The growth of the hold buffers against route_13 is not traced to a cause; the lower margins bring
+them within the target at the cost of hold margin at FF. DRC ran on sign-off's own 89 windows of
+route_17 only; no further seeds were drawn.
